@@ -36,17 +36,13 @@ place-$(1): $$(BUILD)/$(1)/4_place.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
-define block_targets
+define back_end_targets
 cts-$(1): $$(BUILD)/$(1)/5_cts.odb
 route-$(1): $$(BUILD)/$(1)/6_route.odb
 eco-$(1): $$(BUILD)/$(1)/7_eco.odb
 final-$(1): $$(BUILD)/$(1)/final.gds
 endef
-$(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
-
-cts-top route-top eco-top final-top:
-	@echo "make $@: the top's clock tree, routing and final stages are not in the flow yet" >&2
-	@exit 1
+$(foreach level,$(LEVELS),$(eval $(call back_end_targets,$(level))))
 
 # CONTENT HASHES
 # Each stage depends on a hash of its inputs, which flow/hash.sh rewrites only when their content
@@ -95,6 +91,13 @@ $(BUILD)/%/hash/views.md5: $(BUILD)/%/final.gds flow/%.cfg.tcl flow/setup.tcl fl
 TOP_VIEWS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/views/obw_$(block).lef \
 	$(foreach corner,$(CORNERS),$(BUILD)/$(block)/views/obw_$(block)_$(corner).lib))
 $(BUILD)/top/hash/floorplan.md5 $(BUILD)/top/hash/place.md5: $(TOP_VIEWS)
+# The top builds its clock tree by its own script and balances it again on the routed database.
+$(BUILD)/top/hash/cts.md5: flow/top_clock.tcl flow/top_clock_balance.tcl
+$(BUILD)/top/hash/eco.md5: flow/top_clock_eco.tcl flow/top_clock_balance.tcl
+# Its GDS takes in the blocks' layouts.
+TOP_LAYOUTS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/views/obw_$(block).gds)
+$(BUILD)/top/hash/final.md5: $(TOP_LAYOUTS)
+stream_blocks = $(if $(filter top,$(1)),-rd blocks="$(TOP_LAYOUTS)")
 
 # STAGES
 # $(call run_openroad,LEVEL,SCRIPT,LOG[,ENVIRONMENT]), likewise run_python, and run_step for any
@@ -134,7 +137,7 @@ $(BUILD)/%/7_eco.odb: $(BUILD)/%/hash/eco.md5
 $(BUILD)/%/final.gds: $(BUILD)/%/hash/final.md5
 	$(call run_openroad,$*,flow/final.tcl,8_1_final)
 	$(call run_step,klayout -b -r flow/stream.py -rd def_file=$(BUILD)/$*/final.def \
-		-rd gds=$(BUILD)/$*/final.tmp.gds -rd level=$*,$*,8_2_stream)
+		-rd gds=$(BUILD)/$*/final.tmp.gds -rd level=$* $(call stream_blocks,$*),$*,8_2_stream)
 	mv $(BUILD)/$*/final.tmp.gds $@
 	$(call run_step,klayout -b -r flow/layout_image.py -rd gds=$@ \
 		-rd png=$(BUILD)/$*/reports/final.png,$*,8_3_image)

@@ -64,6 +64,9 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
+if {[info exists clock_tree_script]} {
+  source $clock_tree_script
+} else {
 # MACRO CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well before the registers.
 # Their clock pins come off the net for the build and go onto the register tree afterwards.
@@ -217,6 +220,8 @@ dict for {corner target} $clock_latency_target {
   }
 }
 report_clock_latency -digits 1
+
+}
 
 # TIMING REPAIR
 # The setup margin sizes the weak gates that repair to zero would leave on the density loop.

@@ -20,7 +20,7 @@ read_spef -corner FF $level_dir/6_route.spef
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && ![info exists clock_eco_script]} {
   puts "no violation on the routed database, so no repair round"
   file copy -force $level_dir/6_route.odb $level_dir/7_eco.odb
   file mtime $level_dir/7_eco.odb [clock seconds]
@@ -44,6 +44,9 @@ foreach net [$block getNets] {
 
 # REPAIR
 global_route -start_incremental
+if {[info exists clock_eco_script]} {
+  source $clock_eco_script
+}
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 
@@ -90,10 +93,31 @@ foreach net [$block getNets] {
 puts "$rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $level_dir/reports/7_congestion.rpt
 
-detailed_route \
-  -output_drc $level_dir/reports/7_route_drc.rpt \
-  -output_maze $level_dir/logs/7_maze.log \
-  -verbose 1
+# A pin that has lost its access point to a cell placed in this round (DRT-1231) stops the
+# router. The wires of every net so named go too, and the router runs again.
+for {set attempt 0} {1} {incr attempt} {
+  set routed [catch {
+    detailed_route -output_drc $level_dir/reports/7_route_drc.rpt \
+      -output_maze $level_dir/logs/7_maze.log -verbose 1
+  } message]
+  if {!$routed} {
+    break
+  }
+  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [exec cat $level_dir/logs/7_eco.log]]]
+  set cleared 0
+  foreach said $pins {
+    regexp {Pin (\S+) does} $said -> pin
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      puts "routing again without the wire of [[$iterm getNet] getName], for $pin"
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      incr cleared
+    }
+  }
+  if {$attempt >= 3 || !$cleared} {
+    error $message
+  }
+}
 check_antennas -report_file $level_dir/reports/7_antenna.rpt
 
 report_design_area

@@ -15,13 +15,13 @@ SLVT_LIMIT ?= 28
 CHANNEL_LIMIT ?= 12
 MACROS ?= 44
 
-SIGNOFF_SCRIPTS := flat-timing clock-skew slvt idle-power channels cells
+SIGNOFF_SCRIPTS := scan-shift four-state flat-timing clock-skew utilization slvt idle-power channels cells
 FLAT_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,signoff-flat-timing-$(mode)-$(corner)))
 CLOCK_SKEW := $(foreach corner,SS FF,signoff-clock-skew-$(corner))
 OWN_NETLISTS := $(OWN)/tile.v $(OWN)/searcher.v $(OWN)/top.v
 FLAT := NETLISTS=$(OWN) PARASITICS=$(PARASITICS)
 
-.PHONY: signoff-scripts $(foreach check,$(SIGNOFF_SCRIPTS),signoff-$(check)) $(FLAT_TIMING) $(CLOCK_SKEW)
+.PHONY: signoff-scripts signoff-scan-shift signoff-four-state signoff-utilization $(foreach check,$(SIGNOFF_SCRIPTS),signoff-$(check)) $(FLAT_TIMING) $(CLOCK_SKEW)
 
 # Every script runs, and the target fails at the end if one of them failed.
 signoff-scripts:
@@ -109,3 +109,25 @@ signoff-channels:
 
 signoff-cells:
 	$(OPENROAD) -python -exit scripts/signoff_cells.py --stage $(STAGE) --build $(BUILD) --macros $(MACROS)
+
+# SCAN SHIFT
+# A pattern through every chain of every level, on the final netlists once they stand.
+signoff-scan-shift:
+	@mkdir -p $(OWN); failed=""; \
+	for level in tile searcher top; do \
+		SCAN_STAGE=$(if $(filter final,$(STAGE)),final,place) BUILD=$(BUILD) python3 scripts/scan_shift.py $$level \
+			> $(OWN)/scan_shift_$$level.log 2>&1 || failed="$$failed $$level"; \
+		tail -n 1 $(OWN)/scan_shift_$$level.log; \
+	done; \
+	test -z "$$failed" || { echo "scan shift fails at:$$failed"; exit 1; }
+
+# FOUR-STATE SIMULATION
+signoff-four-state:
+	BUILD=$(BUILD) bash scripts/four_state.sh
+
+# UTILIZATION
+# The plan sizes each core by its utilization at placement, so the placed databases are held to it.
+signoff-utilization:
+	@for level in tile searcher top; do \
+		LEVEL=$$level $(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD)/$$level/4_place.odb || exit 1; \
+	done

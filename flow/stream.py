@@ -38,6 +38,20 @@ for cell in layout.each_cell():
 for vt in ("R", "L", "SL"):
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
 
+# BLOCK LAYOUTS
+# A hardened block's GDS carries its own copy of every kit cell that it uses, so the kit cells
+# read above are kept and the block brings only its own cells. Its placeholder from the DEF is
+# marked a ghost cell, which the read fills.
+for path in globals().get("blocks", "").split():
+    name = os.path.basename(path).rsplit(".", 1)[0]
+    if layout.cell(name) is None:
+        sys.exit(f"{name} is not placed in {design}")
+    layout.cell(name).ghost_cell = True
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+    layout.read(path, block_options)
+    print(f"merged {path}")
+
 streamed = pya.Layout()
 streamed.dbu = layout.dbu
 streamed.create_cell(design).copy_tree(layout.cell(design))

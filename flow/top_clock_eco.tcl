@@ -14,3 +14,8 @@ for {set round 0} {$round < 4 && [balance_groups]} {incr round} {
 }
 puts "$pad_count pad buffers on the routed database"
 report_groups balanced
+
+# A pad or hold buffer legalized against a locked neighbour can leave that neighbour's pin with
+# no access point for the router (DRT-1231), so the cells placed in this round keep a site free
+# on either side.
+set_placement_padding -global -left 1 -right 1

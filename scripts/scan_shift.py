@@ -21,13 +21,18 @@ def fail(message):
 
 
 # NETLIST
+# SCAN_STAGE=final takes the netlist that the final stage wrote; by default the netlist is
+# written from the placed database.
 def write_netlist(level, build):
+    if os.environ.get("SCAN_STAGE", "place") == "final":
+        netlist = build / level / "final.v"
+        if not netlist.exists():
+            fail(f"no final netlist: {netlist} is missing")
+        return netlist
     odb = build / level / "4_place.odb"
     netlist = build / "scan" / f"{level}.v"
     if not odb.exists():
         fail(f"no placed netlist: {odb} is missing")
-    if netlist.exists() and netlist.stat().st_mtime >= odb.stat().st_mtime:
-        return netlist
     if shutil.which("openroad") is None:
         fail("openroad not found")
     netlist.parent.mkdir(parents=True, exist_ok=True)
@@ -150,7 +155,7 @@ def main():
     parser.add_argument("--netlist", help="netlist to check in place of the one of the placed database")
     arguments = parser.parse_args()
     build = pathlib.Path(os.environ.get("BUILD", "build"))
-    work = build / "scan" / arguments.level
+    work = build / "scan" / os.environ.get("SCAN_STAGE", "place") / arguments.level
     kit = pathlib.Path(os.environ.get("FLOW_HOME", "")) / "platforms/asap7/verilog/stdcell"
 
     # TOOLS
