@@ -131,8 +131,11 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/hash/cts.md5
 $(BUILD)/%/6_route.odb: $(BUILD)/%/hash/route.md5
 	$(call run_openroad,$*,flow/route.tcl,6_route)
 
+# Each ECO round times the previous one's extracted wires; a round with nothing to repair copies.
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/hash/eco.md5
-	$(call run_openroad,$*,flow/eco_timing.tcl,7_eco)
+	$(call run_openroad,$*,flow/eco_timing.tcl,7_eco_1,ECO_ROUND=1 ECO_ROUNDS=3)
+	$(call run_openroad,$*,flow/eco_timing.tcl,7_eco_2,ECO_ROUND=2 ECO_ROUNDS=3)
+	$(call run_openroad,$*,flow/eco_timing.tcl,7_eco_3,ECO_ROUND=3 ECO_ROUNDS=3)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/hash/final.md5
 	$(call run_openroad,$*,flow/final.tcl,8_1_final)

@@ -1,6 +1,15 @@
+# ROUNDS
+# Each round is a session of its own: ECO_ROUND=1 reads the routed database, later rounds the
+# previous round's, each with the parasitics extracted at its end. The clock groups are balanced
+# in the first round only; later rounds repair what the extraction of the new wires shows.
 source flow/setup.tcl
 source flow/corners.tcl
-read_db $level_dir/6_route.odb
+set round $::env(ECO_ROUND)
+set last_round $::env(ECO_ROUNDS)
+set input [expr {$round == 1 ? "6_route" : "7_eco_[expr {$round - 1}]"}]
+set output [expr {$round == $last_round ? "7_eco" : "7_eco_$round"}]
+set log $level_dir/logs/7_eco_$round.log
+read_db $level_dir/$input.odb
 suppress_message STA 1111
 suppress_message STA 1140
 read_corners {SS FF}
@@ -15,15 +24,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 # ROUTED PARASITICS
-read_spef -corner SS $level_dir/6_route.spef
-read_spef -corner FF $level_dir/6_route.spef
+read_spef -corner SS $level_dir/$input.spef
+read_spef -corner FF $level_dir/$input.spef
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_slack >= 0 && $hold_slack >= 0 && ![info exists clock_eco_script]} {
-  puts "no violation on the routed database, so no repair round"
-  file copy -force $level_dir/6_route.odb $level_dir/7_eco.odb
-  file mtime $level_dir/7_eco.odb [clock seconds]
+puts [format "round %d reads %s: setup %.1f ps, hold %.1f ps" $round $input $setup_slack $hold_slack]
+set balance [expr {$round == 1 && [info exists clock_eco_script]}]
+if {$setup_slack >= 0 && $hold_slack >= 0 && !$balance} {
+  puts "no violation on $input, so no repair in round $round"
+  foreach suffix {odb spef} {
+    file copy -force $level_dir/$input.$suffix $level_dir/$output.$suffix
+    file mtime $level_dir/$output.$suffix [clock seconds]
+  }
   exit
 }
 
@@ -44,7 +57,7 @@ foreach net [$block getNets] {
 
 # REPAIR
 global_route -start_incremental
-if {[info exists clock_eco_script]} {
+if {$balance} {
   source $clock_eco_script
 }
 repair_timing -setup -repair_tns 100
@@ -69,7 +82,7 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $moved] cells added or resized"
 
-# Every net whose pins changed or whose cells moved is routed again.
+# Every net whose pins changed or whose cells moved or were resized is routed again.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -81,7 +94,8 @@ foreach net [$block getNets] {
   set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] != $pins}]
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
-    if {![dict exists $before $name] || [lrange [dict get $before $name] 1 2] != [[$iterm getInst] getLocation]} {
+    set now [list [[[$iterm getInst] getMaster] getName] {*}[[$iterm getInst] getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] != $now} {
       set changed 1
     }
   }
@@ -97,13 +111,13 @@ global_route -end_incremental -congestion_report_file $level_dir/reports/7_conge
 # router. The wires of every net so named go too, and the router runs again.
 for {set attempt 0} {1} {incr attempt} {
   set routed [catch {
-    detailed_route -output_drc $level_dir/reports/7_route_drc.rpt \
-      -output_maze $level_dir/logs/7_maze.log -verbose 1
+    detailed_route -output_drc $level_dir/reports/7_route_drc_$round.rpt \
+      -output_maze $level_dir/logs/7_maze_$round.log -verbose 1
   } message]
   if {!$routed} {
     break
   }
-  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [exec cat $level_dir/logs/7_eco.log]]]
+  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [exec cat $log]]]
   set cleared 0
   foreach said $pins {
     regexp {Pin (\S+) does} $said -> pin
@@ -118,7 +132,18 @@ for {set attempt 0} {1} {incr attempt} {
     error $message
   }
 }
-check_antennas -report_file $level_dir/reports/7_antenna.rpt
+check_antennas -report_file $level_dir/reports/7_antenna_$round.rpt
 
 report_design_area
-write_db $level_dir/7_eco.odb
+write_db $level_dir/$output.odb
+
+# PARASITICS
+# Extraction drops the router's patches, so it follows the write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/$output.spef
+read_spef -corner SS $level_dir/$output.spef
+read_spef -corner FF $level_dir/$output.spef
+puts "round $round ends:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
