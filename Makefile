@@ -91,6 +91,8 @@ $(BUILD)/%/hash/views.md5: $(BUILD)/%/final.gds flow/%.cfg.tcl flow/setup.tcl fl
 TOP_VIEWS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/views/obw_$(block).lef \
 	$(foreach corner,$(CORNERS),$(BUILD)/$(block)/views/obw_$(block)_$(corner).lib))
 $(BUILD)/top/hash/floorplan.md5 $(BUILD)/top/hash/place.md5: $(TOP_VIEWS)
+# The top joins its blocks' supply pins by a script of its own.
+$(BUILD)/top/hash/pdn.md5: flow/pdn_blocks.py
 # The top builds its clock tree by its own script and balances it again on the routed database.
 $(BUILD)/top/hash/cts.md5: flow/top_clock.tcl flow/top_clock_balance.tcl
 $(BUILD)/top/hash/eco.md5: flow/top_clock_eco.tcl flow/top_clock_balance.tcl
@@ -115,7 +117,8 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/hash/floorplan.md5
 	$(call run_python,$*,flow/scan_swap.py,2_3_scan_swap)
 
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/hash/pdn.md5
-	$(call run_openroad,$*,flow/pdn.tcl,3_pdn)
+	$(call run_openroad,$*,flow/pdn.tcl,3_1_pdn)
+	$(if $(filter top,$*),$(call run_python,$*,flow/pdn_blocks.py,3_2_pdn_blocks))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/hash/place.md5
 	$(call run_openroad,$*,flow/global_place.tcl,4_1_global_place)

@@ -17,9 +17,10 @@ estimate_parasitics -placement
 report_loop_slack place
 
 # PORT BUFFERS
-# buffer_ports leaves out the scan enable, which case analysis holds, and the scan outputs that
-# the chains reached after it. Each gets a buffer of its own here, and the scan enable its
-# fan-out tree from repair_design with the case analysis lifted for the repair.
+# buffer_ports leaves out the scan enable and the test mode, which case analysis holds, and the
+# scan outputs that the chains reached after it. Each gets a buffer of its own here, and the
+# scan enable and the test mode their fan-out trees from repair_design with the case analysis
+# lifted for the repair.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
@@ -58,10 +59,11 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   puts "[$bterm getName] buffered"
 }
-unset_case_analysis [get_ports scan_en]
+set held_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $held_ports
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $held_ports
 detailed_placement
 
 if {[info exists clock_tree_script]} {

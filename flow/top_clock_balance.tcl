@@ -104,13 +104,32 @@ proc report_groups {label} {
 }
 
 # PADS
-# Buffers go in series ahead of clock pins that share a net, the first one at the pins.
+# Buffers go in series ahead of clock pins that share a net, the first one at the pins' centre.
+# Pins spread wider than a leaf cluster get a chain each, since one pad between them drove two
+# registers 90 um apart with 123 ps of slew.
 proc pad_ahead {pins count} {
-  global clock_pad_buffer pad_count
+  global clock_pad_buffer pad_count clock_cluster_diameter
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend xs [ord::dbu_to_microns $x]
+    lappend ys [ord::dbu_to_microns $y]
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] > 1 && $spread > $clock_cluster_diameter} {
+    set inputs {}
+    foreach pin $pins {
+      lappend inputs {*}[pad_ahead [list $pin] $count]
+    }
+    return $inputs
+  }
+  set x [expr {[tcl::mathfunc::round [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 * 1000}]] / 1000.0}]
+  set y [expr {[tcl::mathfunc::round [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 * 1000}]] / 1000.0}]
   for {set pad 0} {$pad < $count} {incr pad} {
-    lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
     set options [list -buffer_cell $clock_pad_buffer -load_pins $pins -buffer_name clock_pad \
-      -net_name clock_pad_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+      -net_name clock_pad_net -location [list $x $y]]
     if {[llength $pins] > 1} {
       lappend options -net [get_nets -of_objects [lindex $pins 0]]
     }

@@ -1,15 +1,13 @@
 # ROUTED CLOCK BALANCE
-# The placement's estimate misses the routed clock wires by up to 130 ps inside a group and
-# 100 ps between groups, so leaves and groups are balanced again on the extracted parasitics,
-# ahead of the timing repair. The pads' own nets stay unannotated until the next extraction,
-# which is close to their routed load.
+# The placement's estimate misses the routed clock wires by up to 100 ps between groups, so the
+# groups are balanced again on the extracted parasitics, ahead of the timing repair, with pads at
+# their roots. Leaves are not padded here: a pad that lands at the far end of a routed leaf wire
+# leaves that wire unannotated until the next extraction, and such pads put one port register
+# 87 ps after the mean of the others and one clock pin at 123 ps of slew.
 source flow/top_clock_balance.tcl
 find_clock_groups
 set pad_count 0
 report_groups routed
-for {set round 0} {$round < 3 && [balance_leaves [dict keys $groups]]} {incr round} {
-}
-report_groups leaves
 for {set round 0} {$round < 4 && [balance_groups]} {incr round} {
 }
 puts "$pad_count pad buffers on the routed database"

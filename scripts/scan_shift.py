@@ -200,7 +200,8 @@ def main():
     sources = []
     for path in netlists:
         text = pathlib.Path(path).read_text()
-        copy = work / pathlib.Path(path).name
+        # The final netlists of all levels share a file name, so each copy is named by its level.
+        copy = work / f"{pathlib.Path(path).parent.name}_{pathlib.Path(path).name}"
         copy.write_text(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", text))
         sources.append(copy)
 

@@ -77,6 +77,16 @@ from = ["u_searcher.res_data[57]", "u_searcher.res_data[58]", "u_searcher.res_da
   "u_searcher.res_data[126]", "u_searcher.res_data[127]"]
 reason = "the searcher ties the result bits between its fields to zero, so these pins carry no clocked arc"
 
+[[allow]]
+what = "constant_output"
+names = ["ctl_bresp[0]", "ctl_bresp[1]", "ctl_rresp[0]", "ctl_rresp[1]"]
+reason = "the control port answers every access OKAY, as the interface specification (Ports) states"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_wdata[25]", "ctl_wdata[26]", "ctl_wdata[27]", "ctl_wdata[28]", "ctl_wdata[29]", "ctl_wdata[30]", "ctl_wdata[31]"]
+reason = "no control register has a bit above 24 (interface specification, Registers), so these write data bits are not stored"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
