@@ -234,6 +234,18 @@ def main():
             shift_in.write("%x\n" % sum(pattern[cycle][bit] << bit for bit in range(chains)))
             expected.write("%x\n" % ((mask << chains) | value))
 
+    # FLOP OUTPUT DELAY
+    # With zero-delay cells a register behind a longer chain of clock buffers samples after its
+    # neighbour's output has already changed, which loses bits behind the top's balanced tree.
+    # The simulated models give every flop and latch output 10 ps, so that every register
+    # samples before any output moves; hold is timing's to check, not this simulation's.
+    delayed_models = []
+    for path in models:
+        copy = work / f"delayed_{path.name}"
+        copy.write_text(re.sub(r"\bbuf \((Q|QN), ", r"buf #0.01 (\1, ", path.read_text()))
+        delayed_models.append(copy)
+    models = delayed_models
+
     # SIMULATION
     simulation = work / "sim.vvp"
     command = ["iverilog", "-g2012", "-o", str(simulation), "-s", "scan_shift_tb",
