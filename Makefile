@@ -17,7 +17,7 @@ include $(SYNTH_MK)
 .PHONY: place FORCE
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) place-$(level))
 .PHONY: $(foreach level,$(LEVELS),cts-$(level) route-$(level) eco-$(level) final-$(level))
-.PHONY: $(foreach block,$(BLOCKS),views-$(block))
+.PHONY: $(foreach level,$(LEVELS),views-$(level))
 .PHONY: check-floorplan check-floorplan-fails
 
 .SECONDARY:
@@ -149,11 +149,13 @@ $(BUILD)/%/final.gds: $(BUILD)/%/hash/final.md5
 		-rd png=$(BUILD)/$*/reports/final.png,$*,8_3_image)
 
 # VIEWS
-# Each corner is written in its own session, because with several corners loaded every
-# view gets the slow corner's clock-to-output.
-define block_views
+# The hand-off views of every level: abstract, Liberty at each corner, GDS, netlist, SPEF and the
+# constraints of both modes. Each corner is written in its own session, because with several
+# corners loaded every view gets the slow corner's clock-to-output.
+define level_views
 views-$(1): $$(BUILD)/$(1)/views/obw_$(1).lef $$(foreach corner,$$(CORNERS),$$(BUILD)/$(1)/views/obw_$(1)_$$(corner).lib) \
-	$$(BUILD)/$(1)/views/obw_$(1).gds $$(BUILD)/$(1)/views/obw_$(1).v $$(BUILD)/$(1)/views/obw_$(1).spef ;
+	$$(BUILD)/$(1)/views/obw_$(1).gds $$(BUILD)/$(1)/views/obw_$(1).v $$(BUILD)/$(1)/views/obw_$(1).spef \
+	$$(foreach mode,func shift,$$(BUILD)/$(1)/views/obw_$(1)_$$(mode).sdc) ;
 
 $$(BUILD)/$(1)/views/obw_$(1).lef: $$(BUILD)/$(1)/hash/views.md5
 	@mkdir -p $$(@D)
@@ -170,8 +172,15 @@ $$(BUILD)/$(1)/views/obw_$(1).gds: $$(BUILD)/$(1)/final.gds
 $$(BUILD)/$(1)/views/obw_$(1).v $$(BUILD)/$(1)/views/obw_$(1).spef: $$(BUILD)/$(1)/views/obw_$(1).%: $$(BUILD)/$(1)/final.gds
 	@mkdir -p $$(@D)
 	cp $$(BUILD)/$(1)/final.$$* $$@
+
+$$(BUILD)/$(1)/views/obw_$(1)_%.sdc: $$(SDC_DIR)/$(1)_%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
 endef
-$(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
+$(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
+
+.PHONY: views
+views: $(foreach level,$(LEVELS),views-$(level))
 
 # CHECKS
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.odb)
@@ -196,7 +205,7 @@ include flow/signoff.mk
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory -k final-tile final-searcher views-tile views-searcher final-top THREADS=$(THREADS) \
+	$(MAKE) --no-print-directory -k views THREADS=$(THREADS) \
 		|| failed="$$failed flow"; \
 	for level in $(LEVELS); do \
 		rm -rf $(BUILD)/signoff/$$level; \

@@ -13,3 +13,5 @@ signoff-1,47dc714,searcher,sign-off,34.3,0.0,4.6,,0,22682,,signoff OPEN: structu
 own-1,55fd846,all,placement,-34.1,-86.8,-2.7,,,85576,,own scripts on place-1 databases: flat timing fails (scan_in into tile 3); SLVT 8.8%; idle power 6.8%; channels 11.61 um; 44 macros
 signoff-2,47dc714,tile,sign-off,144.3,0.0,10.6,0,0,13130,6533,every check passes; recorded in runs/signoff.csv; IR 0.37%; skew 25.3 ps; loop +176.1 ps
 signoff-2,47dc714,searcher,sign-off,43.5,0.0,9.8,0,0,22978,9127,every check passes; recorded in runs/signoff.csv; IR 0.35%; skew 54.7 ps
+route-2,64a570e,top,final,40.4,0.0,-36.5,0,0,,92954,first routed top; one ECO round; hold at FF; flow report
+signoff-3,6779734,top,sign-off,27.6,0.0,0.4,0,0,18103,92954,SIGNOFF FAIL: IR 19.3% (no vias to the blocks' M6 pins); test_mode slew 2.5 ns; port skew 87.5 ps; clock slew 112.7 ps at TT; DRC and LVS pass; own skew 125.9 ps at SS
