@@ -275,13 +275,23 @@ Clocking
   The top's tree balances its ungated registers against each partition clock pin plus that
   target, so that skew between the top's registers and the partitions' registers stays within
   100 ps. The ``ctrl_clk`` tree is built to the leaf latency of the ``clk`` tree.
+- The top's tree is built in three steps. Two branch buffers at the ``clk`` pin split the clock
+  into the clock gates' branch and the ungated registers' branch; the tree builder then builds a
+  tree for each branch, each gated register group and the ``ctrl_clk`` registers, and leaves
+  each gate's output to its partition pin alone. The groups (ungated ``clk`` registers,
+  ``ctrl_clk`` registers, the three gated groups and each partition at its pin plus the insertion
+  delay of its view) are then balanced by chains of pad buffers, leaf by leaf and group by group,
+  on the placement's estimate. After detailed routing the groups are balanced again at their
+  roots on the extracted parasitics, because the estimate misses the routed trunks by up to
+  100 ps, and the timing ECO runs in rounds that each time the previous round's extracted wires.
 
 Power
 -----
 
 - The partitions carry M1 and M2 rails and M5 and M6 straps, with M6 as their supply pins. The
   macros' M4 supply stripes are crossed by M5 straps.
-- The top adds M7 straps and joins the partitions' M6. M8 and M9 belong to the chip.
+- The top adds M7 straps and joins the partitions' M6: a via at every crossing of a top M7 strap
+  with a partition's M6 supply pin of the same net. M8 and M9 belong to the chip.
 - The static drop limit of 3% per rail is shared out as 1.0% inside each partition and 2.0% in the
   top, since the drops add. The top's drop is judged with feed points where the chip's M8 straps
   would cross our M7 straps, at the pitch given in the integration notes.

@@ -56,6 +56,11 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+# A later round starts from a database whose guides the previous round's incremental route left
+# incomplete (RSZ-0074 on a net that it had not touched), so its guides are made anew first.
+if {$round > 1} {
+  global_route -congestion_report_file $level_dir/reports/7_congestion_start_$round.rpt
+}
 global_route -start_incremental
 if {$balance} {
   source $clock_eco_script

@@ -8,7 +8,7 @@ source flow/top_clock_balance.tcl
 find_clock_groups
 set pad_count 0
 report_groups routed
-for {set round 0} {$round < 4 && [balance_groups]} {incr round} {
+for {set pass 0} {$pass < 4 && [balance_groups]} {incr pass} {
 }
 puts "$pad_count pad buffers on the routed database"
 report_groups balanced
