@@ -56,16 +56,15 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# A later round starts from a database whose guides the previous round's incremental route left
-# incomplete (RSZ-0074 on a net that it had not touched), so its guides are made anew first.
-if {$round > 1} {
-  global_route -congestion_report_file $level_dir/reports/7_congestion_start_$round.rpt
-}
+# Changed nets are timed on their incremental global routes. Buffer removal stays off: on a
+# routed top it tried to remove a buffer of a 12-pin net whose pins lie within a few microns,
+# whose tree the resizer could not build from the global route (RSZ-0074), and without the
+# incremental route it crashed on the same move.
 global_route -start_incremental
 if {$balance} {
   source $clock_eco_script
 }
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 5
 
 # Only new and resized cells move in legalisation, so that the routes of the others stand.
@@ -110,7 +109,7 @@ foreach net [$block getNets] {
   }
 }
 puts "$rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $level_dir/reports/7_congestion.rpt
+global_route -end_incremental -congestion_report_file $level_dir/reports/7_congestion_$round.rpt
 
 # A pin that has lost its access point to a cell placed in this round (DRT-1231) stops the
 # router. The wires of every net so named go too, and the router runs again.
