@@ -40,3 +40,16 @@ Power
 - The static drop budget is 3% per rail, of which 2% is taken inside the top and 1% inside each
   partition. The top's figure assumes feed points where the chip's M8 straps cross the block's M7
   straps, at a pitch of 45 um or less in both directions.
+
+Views
+-----
+
+- ``make views`` writes the hand-off views of every level under ``build/LEVEL/views``: the
+  abstract (LEF), Liberty at SS, TT and FF, the GDS, the netlist, the SPEF and the constraints of
+  both modes (``obw_LEVEL_func.sdc`` and ``obw_LEVEL_shift.sdc``).
+- Each Liberty view is written in a session with its corner alone and from the constraints
+  without their driving cells, so that a fast view carries fast clock-to-output arcs and no arc
+  counts a driver of the port. The clock tree paths of a view give its insertion delay, to which
+  the chip balances its clock pins.
+- The top's GDS holds the tiles' and the searcher's layouts; the SRAM macros stay empty boxes,
+  since the kit has no layout for them.

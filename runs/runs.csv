@@ -15,3 +15,5 @@ signoff-2,47dc714,tile,sign-off,144.3,0.0,10.6,0,0,13130,6533,every check passes
 signoff-2,47dc714,searcher,sign-off,43.5,0.0,9.8,0,0,22978,9127,every check passes; recorded in runs/signoff.csv; IR 0.35%; skew 54.7 ps
 route-2,64a570e,top,final,40.4,0.0,-36.5,0,0,,92954,first routed top; one ECO round; hold at FF; flow report
 signoff-3,6779734,top,sign-off,27.6,0.0,0.4,0,0,18103,92954,SIGNOFF FAIL: IR 19.3% (no vias to the blocks' M6 pins); test_mode slew 2.5 ns; port skew 87.5 ps; clock slew 112.7 ps at TT; DRC and LVS pass; own skew 125.9 ps at SS
+clean-1,64a570e,all,make signoff,27.7,0.0,-36.5,0,0,93488,,MAKE SIGNOFF FAIL after 8998 s: tile and searcher SIGNOFF PASS; top FAIL (hold -36.5 ps at FF; IR 19.3%); own scripts fail scan shift (top compile), flat timing, skew 127.2 ps
+signoff-4,576503f,top,sign-off,4.8,0.0,-13.1,0,0,18010,92954,SIGNOFF FAIL: hold -13.1 ps at SS on one scan path; 22 pins over 320 ps slew; port skew 55.7 ps; IR 19.2% (tool: block power on one M1 node); DRC and LVS pass; own skew 93.2 ps SS; flat timing fails on the same hold

@@ -7,34 +7,42 @@ display with decay, and reports once per frame the two edges that hold a program
 averaged trace's power. It is built as three hardened levels: the density tile (`obw_tile`,
 placed four times), the searcher (`obw_searcher`) and the top (`obw_top`), with 44 SRAM macros.
 
-![Top level after placement](doc/images/top_placed.png)
+![Top level after routing (signoff-4)](doc/images/top_routed.png)
 
-The design is **not signed off**. The tile and the searcher are routed and pass every check of
-their whole sign-off runs (signoff-2); the top is placed with its blocks' views, and its clock
-tree, routing and sign-off are still open (signoff/pending). Each figure names its run in runs/
-(place-1 at commit 062e38d, signoff-2 at 47dc714, own-1 on the place-1 databases).
+The design is **not signed off**. The tile and the searcher pass every check of their whole
+sign-off runs, also from a clean checkout (signoff-2, clean-1). The top is routed, streamed with
+its blocks and passes DRC and LVS, but its whole run fails on one hold path, slew on 22 pins,
+port skew and IR drop (signoff-4); each miss stands in `signoff/pending` with its figure. Each
+figure below names its run in runs/ (signoff-2 at 47dc714, clean-1 at 64a570e, signoff-4 with the
+flow at 576503f and e535c9e).
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| function at every port against the reference model | cycle-exact | every testbench run passes | `make check` at the commit of this table |
+| function at every port against the reference model | cycle-exact | every testbench run passes at every level | `make check`; signoff-4 bench |
 | sweep rate | 2 spectra per amplitude row | 2 | bench, `workload` |
 | result latency | before the next frame ends (159 cycles) | 122 cycles | bench, `workload` |
 | lost counts | 0 | 0 | bench, `workload` |
-| core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz | setup slack +144.3 ps tile, +43.5 ps searcher; top placed at -27.1 ps | signoff-2, place-1 |
-| hold at FF | met | +10.6 ps tile, +9.8 ps searcher; top open | signoff-2 |
+| core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz | setup slack +144.3 ps tile, +43.5 ps searcher, +4.8 ps top | signoff-2, signoff-4 |
+| hold at SS and FF | met | +10.6 ps tile, +9.8 ps searcher; top -13.1 ps at SS on one scan path | signoff-2, signoff-4 |
+| flat timing across the hierarchy | met at SS and FF | setup +4.8 ps; hold -13.1 ps (same path) | signoff-4 (own script) |
 | density loop slack at SS | 100 ps kept for the fade-to-zero change | +176.1 ps routed; the change costs about 28 ps at placement | signoff-2, trial-eco-1 |
-| tile outline | about 1.4:1, 54% | 95.63 x 68.31 um, 53.5% | place-1 |
-| searcher outline | about 1.2:1, 52% | 104.65 x 87.21 um, 51.2% | place-1 |
-| channels between partitions | at most 12 um | 11.61 um widest | own-1 |
-| placed cells | about 108,000 | 85,576 (tile 12,351, searcher 21,624, top 14,548); plan corrected | place-1 |
-| SRAM macros | 44 | 44 | place-1 |
-| SLVT share | at most 28% of cells | 8.8% | own-1 |
-| static IR drop | 3% per rail (1% a partition, 2% the top) | tile 0.37%, searcher 0.35%; top open | signoff-2 |
-| idle standard-cell power | at most 15% of full load | 6.8% (placed netlists, no clock tree: an estimate) | own-1 |
-| clock skew, top against partitions | at most 100 ps | not measured: the top has no clock tree yet | |
-| both revisions signed off | SIGNOFF PASS at every level | base tile and searcher pass; top and the fade-to-zero revision open | signoff-2 |
+| tile outline | about 1.4:1, 54% | 95.63 x 68.31 um, 53.5% | clean-1 |
+| searcher outline | about 1.2:1, 52% | 104.65 x 87.21 um, 51.2% | clean-1 |
+| channels between partitions | at most 12 um | 11.61 um widest | signoff-4 (own script) |
+| placed cells | about 108,000 | 93,508 and 44 macros; plan corrected | signoff-4 (own script) |
+| SLVT share | at most 28% of cells | 9.7% | signoff-4 (own script) |
+| static IR drop | 3% per rail (1% a partition, 2% the top) | tile 0.37%, searcher 0.35%; top reads 19.4%, a fault of the command (see below) | signoff-2, signoff-4 |
+| idle standard-cell power | at most 15% of full load | 7.5% at TT | signoff-4 (own script) |
+| clock skew, top against partitions | at most 100 ps | 93.2 ps at SS, 70.1 ps at FF | signoff-4 (own script) |
+| scan chains | shift clean at every level | 30 top chains, 4 a tile, 4 in the searcher: 0 bits lost | signoff-4 (own script) |
+| both revisions signed off | SIGNOFF PASS at every level | base tile and searcher pass; top and the fade-to-zero revision open | signoff-2, signoff-4 |
+
+The top's IR figure is not the design's: the sign-off command puts each hardened block's whole
+power on one M1 node at the block's centre, while the blocks' supply pins are M6 straps joined
+to the top's M7 straps by 117 vias a net. The item stays open in `signoff/pending` with a reason
+that starts with `tool:`. No check of the project's own stands in for it yet.
 
 ## Building and checking
 
@@ -46,10 +54,14 @@ Icarus Verilog 13 and KLayout on the path, and the ASAP7 platform of OpenROAD-fl
   lock, design, bench, coverage and mutant checks at every level, the tile through placement with
   its constraint, floorplan and scan checks, `signoff run --early` at every level, a four-state
   simulation and the testbench at 48 and 96 rows, and prints `N passed, N failed`.
-- `make place` synthesizes and places all three levels under `build/`. Each stage saves a
-  database and reruns only when the content of its inputs changes.
+- `make signoff` builds every level from its RTL to GDS and its hand-off views, runs `signoff` on
+  each level and then the project's own scripts (`make signoff-scripts`: scan shift, four-state
+  simulation, flat timing, clock skew, utilization, SLVT share, idle power, channels, cell and
+  macro counts). From a clean checkout it took 2 h 30 min on 4 threads (clean-1).
+- `make place`, `make final-LEVEL` and `make views` stop at a stage. Each stage saves a database
+  and reruns only when the content of its inputs changes.
 - `make rows-48`, `make rows-96`, `make four-state` and `make scan-shift LEVEL=tile` run the
-  project's own checks.
+  project's own checks on their own.
 - `python3 tests/generate_cases.py` regenerates the testbench cases from the reference model.
 
 Open items stand in `signoff/pending`, a row each with its figure. The RTL is frozen at commit
@@ -59,6 +71,9 @@ db0012e; the fade-to-zero revision is a patch in eco/.
 
 - doc/plan.rst: the plan, with the main sizes, floorplans, clocking and power.
 - doc/interface.rst: ports, registers and behaviour at every level.
+- doc/integration.rst: clocks, resets, test, power and the hand-off views for the chip team.
 - doc/design_review.rst: the review of the plan and the test that covers each case.
 - doc/verification.rst: the model, the cases and the testbench runs.
+- doc/images: layout pictures made by flow/layout_image.py (routed) and flow/image.py (placed)
+  from each level's build.
 - runs/: the table of runs, the loop slack record and a record of each run that decided something.
