@@ -73,5 +73,8 @@ Own scripts on these databases
 What followed
 -------------
 
-Each ECO round now runs repair_design ahead of the timing repair, and a round that finds pins
-over their slew limit repairs even when setup and hold are met.
+A trial that ran repair_design in each ECO round, and repaired whenever pins were over their
+slew limit, was stopped after two rounds and not kept: its first round ended at -67.0 ps of setup
+(against -27.7 ps without it) with 19 of the 22 pins still over the limit, since the buffers it
+could add stand beside the tiles, not over them. The long nets across the tile row need a route
+or a buffer of their own in the channels between the tiles, which remains open.
