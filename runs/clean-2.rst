@@ -1,10 +1,10 @@
-clean-2: make signoff from a clean checkout of e535c9e (not finished here)
-==========================================================================
+clean-2: make signoff from a clean checkout of e535c9e (stopped)
+===============================================================
 
 ``make -j2 signoff THREADS=4`` on a fresh clone of e535c9e with an empty build folder, started at
 17:02. At 19:44, the last look before this record, it had built all three levels to GDS and
-their views and was in the top's sign-off run; the own scripts had not started, so the run has
-no last line here and is not a clean make signoff record. clean-1 remains that record.
+their views and was in the top's sign-off run, where it was then stopped for the landing; the
+own scripts had not started, so the run has no last line and is not a clean make signoff record. clean-1 remains that record.
 
 What it had shown by then:
 

@@ -17,4 +17,4 @@ route-2,64a570e,top,final,40.4,0.0,-36.5,0,0,,92954,first routed top; one ECO ro
 signoff-3,6779734,top,sign-off,27.6,0.0,0.4,0,0,18103,92954,SIGNOFF FAIL: IR 19.3% (no vias to the blocks' M6 pins); test_mode slew 2.5 ns; port skew 87.5 ps; clock slew 112.7 ps at TT; DRC and LVS pass; own skew 125.9 ps at SS
 clean-1,64a570e,all,make signoff,27.7,0.0,-36.5,0,0,93488,,MAKE SIGNOFF FAIL after 8998 s: tile and searcher SIGNOFF PASS; top FAIL (hold -36.5 ps at FF; IR 19.3%); own scripts fail scan shift (top compile), flat timing, skew 127.2 ps
 signoff-4,576503f,top,sign-off,4.8,0.0,-13.1,0,0,18010,92954,SIGNOFF FAIL: hold -13.1 ps at SS on one scan path; 22 pins over 320 ps slew; port skew 55.7 ps; IR 19.2% (tool: block power on one M1 node); DRC and LVS pass; own skew 93.2 ps SS; flat timing fails on the same hold
-clean-2,e535c9e,all,make signoff (unfinished),4.8,0.0,-13.1,0,,,,tile and searcher SIGNOFF PASS; top flow stages equal to signoff-4; top sign-off and own scripts still running at the last look
+clean-2,e535c9e,all,make signoff (unfinished),4.8,0.0,-13.1,0,,,,tile and searcher SIGNOFF PASS; top flow stages equal to signoff-4; top sign-off and own scripts stopped for the landing
