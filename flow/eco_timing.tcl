@@ -29,9 +29,11 @@ read_spef -corner FF $level_dir/$input.spef
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "round %d reads %s: setup %.1f ps, hold %.1f ps" $round $input $setup_slack $hold_slack]
+set slew_pins [sta::max_slew_violation_count]
+puts [format "round %d reads %s: setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+  $round $input $setup_slack $hold_slack $slew_pins]
 set balance [expr {$round == 1 && [info exists clock_eco_script]}]
-if {$setup_slack >= 0 && $hold_slack >= 0 && !$balance} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_pins == 0 && !$balance} {
   puts "no violation on $input, so no repair in round $round"
   foreach suffix {odb spef} {
     file copy -force $level_dir/$input.$suffix $level_dir/$output.$suffix
@@ -64,6 +66,154 @@ global_route -start_incremental
 if {$balance} {
   source $clock_eco_script
 }
+
+# SLEW ON THE EXTRACTED WIRES
+# The resizer's design repair judges slew on estimated wires, which on a routed database are wire
+# load models (EST-0027), so it passed the pins that the extraction of closure-4's top put over the
+# limit: a BUFx2 driving a tile's input 130 um away (337.0 ps at its output), a BUFx3 driving three
+# tiles (323.9 ps) and a BUFx5 whose 109 um wire reaches a strip register (321.7 ps). While a pin
+# is over the limit, every pin over the limit less the margin is read here on the extracted
+# parasitics, and its net's driver is sized up to the smallest buffer or inverter of its flavour
+# that brings every pin of the net under that target, else to the size with the least slew. A net
+# that no size brings under the limit gets a repeater for its far loads: beside a driver that could
+# not be sized, else halfway between the driver and those loads.
+# Nets whose drivers change are routed again below, so the next extraction judges the change.
+set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 30}]
+
+proc slew_pins_over {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set pins {}
+  set lines 0
+  foreach line [split $text "\n"] {
+    if {[string match {*VIOLATED*} $line]} {
+      incr lines
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+        lappend pins $name
+      }
+    }
+  }
+  if {$lines != [llength $pins] || $lines != [sta::max_slew_violation_count]} {
+    error "slew report: $lines lines, [llength $pins] read, [sta::max_slew_violation_count] violations"
+  }
+  return $pins
+}
+
+proc net_worst_slew {net} {
+  set worst 0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc repair_slew {margin} {
+  global block round
+  set limit_pins [slew_pins_over]
+  if {![llength $limit_pins]} {
+    return
+  }
+  # The limit is the libraries' default of 320 ps, which the design's setting restores at the end;
+  # the target keeps the margin for the new route.
+  set limit 320.0
+  set target [expr {$limit - $margin}]
+  set_max_transition $target [current_design]
+  set drivers {}
+  foreach name [slew_pins_over] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -of_objects $pin]
+    } else {
+      set net [get_nets [get_full_name [get_ports $name]]]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "slew: $name has no single driving cell pin, left as it is"
+      continue
+    }
+    dict lappend drivers [get_full_name $driver] $name
+  }
+  set sized 0
+  set repeaters 0
+  dict for {driver_name names} $drivers {
+    set driver [get_pins $driver_name]
+    set net [get_nets -of_objects $driver]
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set before [net_worst_slew $net]
+    set best $master
+    set best_slew $before
+    if {[regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> kind size fast flavour]} {
+      set sizes [lsort -real -index 0 [lmap candidate [get_lib_cells ${kind}x*_ASAP7_75t_$flavour] {
+        set candidate_name [get_name $candidate]
+        if {![regexp "^${kind}x(\\d+)(f?)_" $candidate_name -> candidate_size] \
+            || $candidate_size <= $size || [string match *p* $candidate_name]} {
+          continue
+        }
+        list $candidate_size $candidate_name
+      }]]
+      foreach candidate $sizes {
+        replace_cell $cell [lindex $candidate 1]
+        set slew [net_worst_slew $net]
+        if {$slew < $best_slew} {
+          set best [lindex $candidate 1]
+          set best_slew $slew
+        }
+        if {$slew <= $target} {
+          break
+        }
+      }
+      replace_cell $cell $best
+    }
+    if {$best ne $master} {
+      incr sized
+      puts [format "slew: %s %s -> %s, worst pin of its net %.1f -> %.1f ps" \
+        [get_full_name $cell] $master $best $before $best_slew]
+    }
+    if {$best_slew > $limit} {
+      set loads [lsearch -all -inline -not -exact $names $driver_name]
+      if {![llength $loads]} {
+        set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {get_full_name $pin}]
+      }
+      set loads [lmap load $loads {expr {[llength [get_pins -quiet $load]] ? $load : [continue]}}]
+      if {![llength $loads]} {
+        puts "slew: [get_full_name $net] loads only ports, no repeater"
+        continue
+      }
+      set unit [$block getDbUnitsPerMicron]
+      set points {}
+      foreach pin [list $driver_name {*}$loads] {
+        lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+        lappend points [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+      }
+      lassign [lindex $points 0] driver_x driver_y
+      set load_x 0.0
+      set load_y 0.0
+      foreach point [lrange $points 1 end] {
+        set load_x [expr {$load_x + [lindex $point 0] / ([llength $points] - 1)}]
+        set load_y [expr {$load_y + [lindex $point 1] / ([llength $points] - 1)}]
+      }
+      # A driver that could not be sized (a block's output, a logic cell) gets its repeater beside
+      # it, so that the repeater drives the long wire; a sized one gets it halfway along.
+      if {$best eq $master} {
+        set x $driver_x
+        set y $driver_y
+      } else {
+        set x [expr {($driver_x + $load_x) / 2}]
+        set y [expr {($driver_y + $load_y) / 2}]
+      }
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $loads] -location [list $x $y] \
+        -buffer_name slew_repeater_${round}_ -net_name slew_repeater_${round}_net_
+      incr repeaters
+      puts [format "slew: repeater for %d loads of %s, %.1f ps after sizing" [llength $loads] \
+        [get_full_name $net] $best_slew]
+    }
+  }
+  set_max_transition $limit [current_design]
+  puts "slew: $sized drivers sized up, $repeaters repeaters, [sta::max_slew_violation_count] pins over the limit on the wires read"
+}
+repair_slew $slew_margin
 repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}] \
   -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 5
