@@ -17,11 +17,3 @@ report_groups balanced
 # no access point for the router (DRT-1231), so the cells placed in this round keep a site free
 # on either side.
 set_placement_padding -global -left 1 -right 1
-
-# SLEW
-# A net that the router made longer than its placement estimate can leave a pin just over the
-# slew limit (two pins at up to 335 ps in closure-3), so the design repair runs again, only where
-# a pin is over.
-if {[sta::max_slew_violation_count] > 0} {
-  repair_design
-}
