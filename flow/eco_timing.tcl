@@ -72,11 +72,11 @@ if {$balance} {
 # load models (EST-0027), so it passed the pins that the extraction of closure-4's top put over the
 # limit: a BUFx2 driving a tile's input 130 um away (337.0 ps at its output), a BUFx3 driving three
 # tiles (323.9 ps) and a BUFx5 whose 109 um wire reaches a strip register (321.7 ps). While a pin
-# is over the limit, every pin over the limit less the margin is read here on the extracted
-# parasitics, and its net's driver is sized up to the smallest buffer or inverter of its flavour
-# that brings every pin of the net under that target, else to the size with the least slew. A net
-# that no size brings under the limit gets a repeater for its far loads: beside a driver that could
-# not be sized, else halfway between the driver and those loads.
+# is over the limit, every pin and port over the limit less the margin is read here on the
+# extracted parasitics, and its net's driver is sized up to the smallest buffer or inverter of its
+# flavour that brings the whole net under that target, else to the size with the least slew. A net
+# that no size brings under the limit gets a repeater: beside a driver that could not be sized (an
+# input port, a block's output, a logic cell), else halfway between the driver and its far loads.
 # Nets whose drivers change are routed again below, so the next extraction judges the change.
 set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 30}]
 
@@ -102,20 +102,33 @@ proc slew_pins_over {} {
 
 proc net_worst_slew {net} {
   set worst 0
-  foreach pin [get_pins -of_objects $net] {
+  foreach pin [concat [get_pins -of_objects $net] [get_ports -quiet -of_objects $net]] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
 }
 
+proc object_location {name} {
+  global block
+  set unit [$block getDbUnitsPerMicron]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  } else {
+    set box [[sta::sta_to_db_port [get_ports $name]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+}
+
 proc repair_slew {margin} {
   global block round
-  set limit_pins [slew_pins_over]
-  if {![llength $limit_pins]} {
+  if {![llength [slew_pins_over]]} {
     return
   }
-  # The limit is the libraries' default of 320 ps, which the design's setting restores at the end;
-  # the target keeps the margin for the new route.
+  # The limit is the libraries' default of 320 ps, which the design's setting keeps for the rest
+  # of the round, so that ports are held to it too; the target keeps the margin for the new route.
   set limit 320.0
   set target [expr {$limit - $margin}]
   set_max_transition $target [current_design]
@@ -127,9 +140,10 @@ proc repair_slew {margin} {
     } else {
       set net [get_nets [get_full_name [get_ports $name]]]
     }
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set driver [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
+      [get_ports -quiet -of_objects $net -filter "direction == input"]]
     if {[llength $driver] != 1} {
-      puts "slew: $name has no single driving cell pin, left as it is"
+      puts "slew: $name has no single driver, left as it is"
       continue
     }
     dict lappend drivers [get_full_name $driver] $name
@@ -137,14 +151,21 @@ proc repair_slew {margin} {
   set sized 0
   set repeaters 0
   dict for {driver_name names} $drivers {
-    set driver [get_pins $driver_name]
-    set net [get_nets -of_objects $driver]
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
+    set driver [get_pins -quiet $driver_name]
+    if {[llength $driver]} {
+      set net [get_nets -of_objects $driver]
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+    } else {
+      set net [get_nets $driver_name]
+      set master ""
+    }
+    set net_name [get_full_name $net]
     set before [net_worst_slew $net]
     set best $master
     set best_slew $before
-    if {[regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> kind size fast flavour]} {
+    set sizable [regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> kind size fast flavour]
+    if {$sizable} {
       set sizes [lsort -real -index 0 [lmap candidate [get_lib_cells ${kind}x*_ASAP7_75t_$flavour] {
         set candidate_name [get_name $candidate]
         if {![regexp "^${kind}x(\\d+)(f?)_" $candidate_name -> candidate_size] \
@@ -171,44 +192,37 @@ proc repair_slew {margin} {
       puts [format "slew: %s %s -> %s, worst pin of its net %.1f -> %.1f ps" \
         [get_full_name $cell] $master $best $before $best_slew]
     }
-    if {$best_slew > $limit} {
-      set loads [lsearch -all -inline -not -exact $names $driver_name]
-      if {![llength $loads]} {
-        set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {get_full_name $pin}]
+    if {$best_slew <= $limit} {
+      continue
+    }
+
+    # REPEATER
+    set far [lsearch -all -inline -not -exact $names $driver_name]
+    lassign [object_location $driver_name] driver_x driver_y
+    if {!$sizable} {
+      set x $driver_x
+      set y $driver_y
+    } else {
+      set x 0.0
+      set y 0.0
+      foreach load $far {
+        lassign [object_location $load] load_x load_y
+        set x [expr {$x + ($driver_x + $load_x) / 2 / [llength $far]}]
+        set y [expr {$y + ($driver_y + $load_y) / 2 / [llength $far]}]
       }
-      set loads [lmap load $loads {expr {[llength [get_pins -quiet $load]] ? $load : [continue]}}]
-      if {![llength $loads]} {
-        puts "slew: [get_full_name $net] loads only ports, no repeater"
-        continue
-      }
-      set unit [$block getDbUnitsPerMicron]
-      set points {}
-      foreach pin [list $driver_name {*}$loads] {
-        lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
-        lappend points [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
-      }
-      lassign [lindex $points 0] driver_x driver_y
-      set load_x 0.0
-      set load_y 0.0
-      foreach point [lrange $points 1 end] {
-        set load_x [expr {$load_x + [lindex $point 0] / ([llength $points] - 1)}]
-        set load_y [expr {$load_y + [lindex $point 1] / ([llength $points] - 1)}]
-      }
-      # A driver that could not be sized (a block's output, a logic cell) gets its repeater beside
-      # it, so that the repeater drives the long wire; a sized one gets it halfway along.
-      if {$best eq $master} {
-        set x $driver_x
-        set y $driver_y
-      } else {
-        set x [expr {($driver_x + $load_x) / 2}]
-        set y [expr {($driver_y + $load_y) / 2}]
-      }
+    }
+    set loads [lmap name $far {expr {[llength [get_pins -quiet $name]] ? $name : [continue]}}]
+    if {$master eq "" || ![llength $loads]} {
+      # A net driven by a port, or whose far loads are ports, is buffered whole.
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net -location [list $x $y] \
+        -buffer_name slew_repeater_${round}_ -net_name slew_repeater_${round}_net_
+    } else {
       insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $loads] -location [list $x $y] \
         -buffer_name slew_repeater_${round}_ -net_name slew_repeater_${round}_net_
-      incr repeaters
-      puts [format "slew: repeater for %d loads of %s, %.1f ps after sizing" [llength $loads] \
-        [get_full_name $net] $best_slew]
     }
+    incr repeaters
+    puts [format "slew: repeater on %s at (%.1f, %.1f) for %d of its loads, %.1f ps after sizing" \
+      $net_name $x $y [llength $far] $best_slew]
   }
   set_max_transition $limit [current_design]
   puts "slew: $sized drivers sized up, $repeaters repeaters, [sta::max_slew_violation_count] pins over the limit on the wires read"
