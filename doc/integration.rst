@@ -58,6 +58,10 @@ Views
   without their driving cells, so that a fast view carries fast clock-to-output arcs and no arc
   counts a driver of the port. The clock tree paths of a view give its insertion delay, to which
   the chip balances its clock pins.
+- Every pin of a Liberty view carries a 320 ps slew limit, the limit of the kit's cells behind it
+  (``max_transition`` on each input, ``default_max_transition`` for the outputs). A level above
+  must drive each input within it and load each output so that the view's output slew stays
+  within it.
 - The top's GDS holds the tiles' and the searcher's layouts; the SRAM macros stay empty boxes,
   since the kit has no layout for them.
 

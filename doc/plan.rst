@@ -257,6 +257,11 @@ Top
   the north edge beside the searcher, and the readout and results logic sits in the north-east
   corner next to the output pins on the east edge.
 - Trace lanes go up through the channel between the tile row and the searcher.
+- Nets from the strip to the tiles and the trace lanes to the searcher run up to 220 um. Each
+  partition's view holds its pins to the kit's 320 ps slew limit, so the top's repair buffers
+  these nets at placement and again on the global routes. The global routes read the slew of such
+  a net up to 1.8 times lower than the extraction does, so the ECO rounds size drivers and add
+  repeaters where the extraction still shows a pin over the limit.
 - Signals use M1 to M7.
 
 Clocking
