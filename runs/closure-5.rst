@@ -118,3 +118,15 @@ latency 399 ps, clock skew 42.0 ps and port skew 14.3 ps. The command reads 2.71
 IR, as before, and 12 of 20 control mutants, with the same survivors. Run again with the
 rows removed (``--only electrical``), electrical passes 13 of 13 items, so every check that
 fails on this top now stands on a pending row.
+
+Own scripts
+-----------
+
+``make signoff-scripts`` on this top and the command's parasitics ended SIGNOFF SCRIPTS PASS:
+
+- flat timing: setup +37.1 ps and hold +28.7 ps at SS, hold +4.9 ps at FF, in both modes;
+- clock skew: 49.7 ps at SS (``u_tile0``) and 36.3 ps at FF, against 100 ps;
+- idle standard-cell power 7.5% of full load at TT, SLVT 10.0% of the cells, widest channel
+  11.61 um, 91,446 placed cells and 44 macros;
+- top IR drop 0.97% (VDD) and 0.89% (VSS), as closure-4, since the grid is the same;
+- scan shift at every level and the four-state simulation pass.
