@@ -466,11 +466,13 @@ Resets
   path of ``clk``. The top's groups lie
   within about 33 ps of each other at SS (closure-2, estimate), so the reset has the cycle less
   that spread and the uncertainty to cross the die.
-- Routed, the reset is the top's worst setup path: +5.8 ps in closure-3 and +7.7 ps in closure-4,
-  from the synchroniser at (288, 95) um through 15 buffers to the strip's west end, with the
-  capture clock 26 ps before the launch clock. The ECO round repairs the top to a 20 ps setup
-  margin and reached +7.7 ps. A synchroniser placed on the strip near the clock root, or a
-  register stage of the reset per region, would give the far ends more room; neither is built.
+- Routed, the reset was the top's worst setup path: +5.8 ps in closure-3 and +7.7 ps in
+  closure-4, from the synchroniser at (288, 95) um through 15 buffers to the strip's west end,
+  with the capture clock 26 ps before the launch clock. Once the nets from the strip to the tiles
+  were buffered for slew (closure-5), its worst path read +69.6 ps in the flow's timing at SS,
+  and the top's worst setup path became the readout FIFO's ``rdo_tready`` input (+37.1 ps by the
+  sign-off command). A synchroniser placed on the strip near the clock root, or a register stage
+  of the reset per region, would give the far ends more room; neither is built.
 - Each partition takes its reset from a register of its own in the top (``tile_reset_n``,
   ``searcher_reset_n``), placed near the partition's reset pin, so that the long wire is inside
   the top's cycle and the partition's reset pin sees a local driver. Inside a partition the
