@@ -9,25 +9,24 @@ placed four times), the searcher (`obw_searcher`) and the top (`obw_top`), with 
 It ships in two revisions: the base, and the fade-to-zero revision, whose sweeps take every count
 down to zero (doc/interface.rst, Revisions).
 
-![Top level after routing (closure-4)](doc/images/top_routed.png)
+![Top level after routing (closure-5)](doc/images/top_routed.png)
 
-## Release 1.0
-
-Release 1.0 is the commit tagged `release-1.0`. What it holds:
+## Status
 
 - **Signed off** (SIGNOFF PASS): the base tile and the searcher (signoff-2, repeated from clean
   checkouts in clean-1 and clean-3), and the fade-to-zero tile (eco-1 and clean-3: 144 cells
   added, none moved, loop slack +97.4 ps).
-- **Not signed off**: the top, in both revisions. The best routed top (closure-4) passes DRC,
-  LVS, equivalence, gate-level simulation, setup and hold at SS and FF (+7.7 ps and +4.2 ps), the
-  clock and port-skew checks and the supply grid, and every one of the project's own scripts,
-  the top's IR drop among them (0.97% and 0.89%). It misses the slew limit on 3 pins (worst
-  337.0 ps against 320 ps) and the control-mutant bar (12 of 20 against 14), and the command's
-  own IR figure for it is a fault of the command (below). Its whole sign-off run, with the
-  blocks' reports of clean-3, ends SIGNOFF OPEN: every check that fails stands on a pending row.
-  The fade-to-zero top is the same database with the revision's tile.
-- The release bars (`signoff run --release`) pass on tile, searcher and tile-eco; the two tops
-  were not run with them, since their open rows fail a release run by design (release-1).
+- **Not signed off**: the top, in both revisions. The best routed top (closure-5) passes DRC,
+  LVS, equivalence, gate-level simulation, setup and hold at SS and FF (+37.1 ps and +4.9 ps),
+  slew, capacitance and fanout, the clock and port-skew checks and the supply grid, and every one
+  of the project's own scripts, the top's IR drop among them (0.97% and 0.89%). It misses the
+  control-mutant bar (12 of 20 against 14), and the command's own IR figure for it is a fault of
+  the command (below). In its whole sign-off run every check that failed stands on a pending row,
+  once the two slew rows that the run showed stale were removed (closure-5). The fade-to-zero top is the same database with the revision's tile.
+- Release 1.0 (tag `release-1.0`, b7edce1) held the same partitions and a top with 3 pins over
+  the slew limit. Its release bars (`signoff run --release`) passed on tile, searcher and
+  tile-eco (release-1); the two tops were not run with them, since their open rows fail a release
+  run by design.
 - The hand-off views of every level and both revisions come from `make handoff`
   (doc/integration.rst, Views). Both tops are handed over from the best routed database, with
   the misses below.
@@ -35,58 +34,57 @@ Release 1.0 is the commit tagged `release-1.0`. What it holds:
 ## Targets and results
 
 Each figure names the run in runs/ that made it: signoff-2 (47dc714), clean-1 (64a570e), eco-1
-(e352bbd), closure-3 (a7829c1, the top's flow in a build folder of its own), closure-4 (5948a1c,
-likewise), clean-3 (292e3bd, `make signoff` from a clean checkout) and release-1.
+(e352bbd), clean-3 (292e3bd, `make signoff` from a clean checkout), release-1 and closure-5
+(5c334d4, the top's flow in a build folder of its own).
 
 | target | requirement | base | fade-to-zero | run |
 |---|---|---|---|---|
-| function at every port against the reference model | cycle-exact | every bench run passes at every level | every run passes, RTL and ECO netlist | `make check`; closure-3; eco-1 |
+| function at every port against the reference model | cycle-exact | every bench run passes at every level | every run passes, RTL and ECO netlist | `make check`; closure-5; eco-1 |
 | sweep rate | 2 spectra per amplitude row | 2 | 2 | bench, `workload` |
 | result latency | before the next frame ends (159 cycles) | 122 cycles | 122 cycles | bench, `workload` |
 | lost counts | 0 | 0 | 0 | bench, `workload` |
-| core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz | setup +144.3 ps tile, +43.5 ps searcher, +7.7 ps top | +97.4 ps tile | signoff-2, eco-1, closure-4 |
-| hold at SS and FF | met | +10.6 ps tile, +9.8 ps searcher, +4.2 ps (FF) top | +10.6 ps tile | signoff-2, eco-1, closure-4 |
-| flat timing across the hierarchy | met at SS and FF | setup +7.7 ps, hold +3.7 ps (FF), both modes | not run | closure-4 (own script) |
+| core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz | setup +144.3 ps tile, +43.5 ps searcher, +37.1 ps top | +97.4 ps tile | signoff-2, eco-1, closure-5 |
+| hold at SS and FF | met | +10.6 ps tile, +9.8 ps searcher, +4.9 ps (FF) top | +10.6 ps tile | signoff-2, eco-1, closure-5 |
+| slew at every pin, partitions' pins included | at most 320 ps | met at every level | met (tile) | signoff-2, eco-1, closure-5 |
+| flat timing across the hierarchy | met at SS and FF | setup +37.1 ps, hold +4.9 ps (FF), both modes | not run | closure-5 (own script) |
 | density loop slack at SS | one cycle, no exception | +176.1 ps | +97.4 ps | signoff-2, eco-1 |
 | fade-to-zero ECO size | at most 150 cells added, 400 moved a tile | - | 144 added, 0 moved | eco-1 |
 | tile outline | about 1.4:1, 54% | 95.63 x 68.31 um, 53.5% | the same | clean-1, eco-1 |
 | searcher outline | about 1.2:1, 52% | 104.65 x 87.21 um, 51.2% | the same block | clean-1 |
-| channels between partitions | at most 12 um | 11.61 um widest | the same layout | closure-4 (own script) |
-| placed cells | about 108,000 | 91,487 and 44 macros; plan corrected | 144 more a tile | closure-4 (own script), eco-1 |
-| SLVT share | at most 28% of cells | 10.0% | about 10.6% (estimate from eco-1's 128 SLVT cells a tile) | closure-4 (own script) |
-| static IR drop | 3% per rail (1% a partition, 2% the top) | tile 0.37%, searcher 0.35%; top 0.97% (VDD) and 0.89% (VSS) by the own check; the command reads 2.71% and 2.59%, a fault of the command (below) | tile 0.37% | signoff-2, eco-1, closure-4 |
-| idle standard-cell power | at most 15% of full load | 7.7% at TT | not run | closure-4 (own script) |
-| clock skew, top against partitions | at most 100 ps | 50.5 ps at SS, 38.4 ps at FF | the same tree | closure-4 (own script) |
-| port skew | within 50 ps of the mean | 20.9 ps at SS | the same tree | closure-3 |
-| scan chains | shift clean at every level | 30 top chains, 4 a tile, 4 in the searcher: 0 bits lost | not run | closure-4 (own script) |
+| channels between partitions | at most 12 um | 11.61 um widest | the same layout | closure-5 (own script) |
+| placed cells | about 108,000 | 91,446 and 44 macros; plan corrected | 144 more a tile | closure-5 (own script), eco-1 |
+| SLVT share | at most 28% of cells | 10.0% | about 10.6% (estimate from eco-1's 128 SLVT cells a tile) | closure-5 (own script) |
+| static IR drop | 3% per rail (1% a partition, 2% the top) | tile 0.37%, searcher 0.35%; top 0.97% (VDD) and 0.89% (VSS) by the own check; the command reads 2.71% and 2.59%, a fault of the command (below) | tile 0.37% | signoff-2, eco-1, closure-5 |
+| idle standard-cell power | at most 15% of full load | 7.5% at TT | not run | closure-5 (own script) |
+| clock skew, top against partitions | at most 100 ps | 49.7 ps at SS, 36.3 ps at FF | the same tree | closure-5 (own script) |
+| port skew | within 50 ps of the mean | 14.3 ps at SS | the same tree | closure-5 |
+| scan chains | shift clean at every level | 30 top chains, 4 a tile, 4 in the searcher: 0 bits lost | not run | closure-5 (own script) |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure:
 
-- Slew at the top: 3 pins over the 320 ps limit at SS, worst 337.0 ps (closure-4). A BUFx2 in
-  the channel between tiles 0 and 1 drives tile 2's `slot_i[4]` 130 um along the strip. Three
-  attempts took the top from 22 pins (signoff-4) to 2 or 3: repeaters in the channels on every
-  net that crosses the tile row, tie cells and repeaters after the clock tree stage, and a design
-  repair in the first ECO round, which found the pins and changed no cell.
-- Control mutants at the top: 12 of 20 caught against a bar of 14 (mutants-1). No survivor changes
-  a port of the top, and the command's benches compare ports only. `make top-checks` catches 6 of
-  the 8 survivors inside the top, and 2 change no port and no specified register.
+- Control mutants at the top: 12 of 20 caught against a bar of 14 (mutants-1, closure-5). No
+  survivor changes a port of the top, and the command's benches compare ports only, on a
+  flattened netlist. `make top-checks` catches 6 of the 8 survivors inside the top, and 2 change
+  no port and no specified register (doc/design_review.rst, Mutant survivors at the top).
 - The top's sign-off record: the top has had no whole run without a miss, so runs/signoff.csv holds
   no row for it.
 - The command's IR figure at the top, a fault of the command (below).
 - The fade-to-zero top is the base top's database with the revision's tile, so it carries the same
-  misses (clean-3, where its supply grid also failed on the crossing repeaters' pins, which
-  5948a1c joins as closure-4 shows).
+  misses.
 
 The sign-off command's IR figure for the top is not the design's: it puts each hardened block's
 whole power on one M1 node at the block's centre, while the blocks' supply pins are M6 straps
-joined to the top's M7 straps by vias. That item stays open with a reason that starts with
-`tool:`. The project's own check `make signoff-top-ir` (scripts/signoff_top_ir.py, part of
-`make signoff-scripts`) stands in for it: it solves the top's supply wires and vias as a
-resistive mesh, with each block drawing its signed-off power through its pins and their vias, and
-the top fed where the chip's M8 mesh (10.8 um for each net, doc/integration.rst, Power) crosses
-the top's M7 straps.
+joined to the top's M7 straps by vias. Run again in closure-5, it gave the same figures. That item
+stays open with a reason that starts with `tool:`. The project's own check `make signoff-top-ir`
+(scripts/signoff_top_ir.py, part of `make signoff-scripts`) stands in for it: it solves the top's
+supply wires and vias as a resistive mesh, with each block drawing its signed-off power through
+its pins and their vias, and the top fed where the chip's M8 mesh (10.8 um for each net,
+doc/integration.rst, Power) crosses the top's M7 straps.
+
+The command checks no slew at the top's own ports, since no Liberty limit applies there. The
+top's ECO rounds hold the ports to 320 ps as well (closure-5 ends with none over).
 
 ## Building and checking
 
