@@ -112,7 +112,8 @@ reports of clean-3 for the partitions:
    PASS  drc          3 of 3 items passed, 1615 s
    SIGNOFF FAIL top (not signed off): 26 passed; failed: electrical; open: mutants, ir, record
 
-Every slew, capacitance and fanout item passes, so the pending rows top:electrical and
+The worst paths, slews, congestion and the DRC and LVS lines are in runs/closure-5-top.txt
+(scripts/run_excerpt.py). Every slew, capacitance and fanout item passes, so the pending rows top:electrical and
 top-eco:electrical go. Setup is +37.1 ps at SS and hold +4.9 ps at FF (+28.7 ps at SS), clock
 latency 399 ps, clock skew 42.0 ps and port skew 14.3 ps. The command reads 2.71% and 2.59% for
 IR, as before, and 12 of 20 control mutants, with the same survivors. Run again with the
