@@ -169,8 +169,8 @@ handoff: views views-eco
 	rm -rf $(HANDOFF)
 	for level in $(LEVELS); do \
 		mkdir -p $(HANDOFF)/base/$$level $(HANDOFF)/fade_to_zero/$$level; \
-		cp $(call level_view_files,$(BUILD),$$level) $(HANDOFF)/base/$$level/; \
-		cp $(call level_view_files,$(ECO),$$level) $(HANDOFF)/fade_to_zero/$$level/; \
+		cp $(call level_view_files,$(BUILD),$${level}) $(HANDOFF)/base/$$level/; \
+		cp $(call level_view_files,$(ECO),$${level}) $(HANDOFF)/fade_to_zero/$$level/; \
 	done
 	cp runs/loop_slack.csv $(HANDOFF)/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
