@@ -29,3 +29,4 @@ closure-4,5948a1c,top,sign-off,7.7,0.0,4.2,0,,,92954,grid slack and clocks pass;
 clean-3,292e3bd,all,make signoff (both revisions),3.7,0.0,3.7,0,0,91486,,tile searcher tile-eco SIGNOFF PASS; top and top-eco FAIL (repeater supply pins mended in 5948a1c; stale pending rows; 3 slew pins; mutants; IR tool row; record); base own scripts fail only top IR on the same pins
 release-1,292e3bd,tile searcher tile-eco,sign-off --release,,,,,,,,SIGNOFF PASS on all three; tops not run with --release (open rows)
 closure-5,5c334d4,top,sign-off,37.1,0.0,4.9,0,0,15948,92954,view slew limits and ECO slew repair: electrical passes (0 pins over 320 ps; was 3 and 67 unseen at partition pins); command IR 2.71% (tool); 12/20 control mutants
+clean-5,bc176f8,all,make signoff (both revisions),37.1,0.0,4.9,0,0,91446,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF OPEN (mutants; IR tool row; record); top final DEF identical to closure-5; make handoff 54 views

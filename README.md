@@ -14,15 +14,17 @@ down to zero (doc/interface.rst, Revisions).
 ## Status
 
 - **Signed off** (SIGNOFF PASS): the base tile and the searcher (signoff-2, repeated from clean
-  checkouts in clean-1 and clean-3), and the fade-to-zero tile (eco-1 and clean-3: 144 cells
-  added, none moved, loop slack +97.4 ps).
+  checkouts in clean-1, clean-3 and clean-5), and the fade-to-zero tile (eco-1, clean-3 and
+  clean-5: 144 cells added, none moved, loop slack +97.4 ps).
 - **Not signed off**: the top, in both revisions. The best routed top (closure-5) passes DRC,
   LVS, equivalence, gate-level simulation, setup and hold at SS and FF (+37.1 ps and +4.9 ps),
   slew, capacitance and fanout, the clock and port-skew checks and the supply grid, and every one
   of the project's own scripts, the top's IR drop among them (0.97% and 0.89%). It misses the
   control-mutant bar (12 of 20 against 14), and the command's own IR figure for it is a fault of
-  the command (below). In its whole sign-off run every check that failed stands on a pending row,
-  once the two slew rows that the run showed stale were removed (closure-5). The fade-to-zero top is the same database with the revision's tile.
+  the command (below). From a clean checkout (clean-5: the flows of `make signoff`, then its
+  sign-off commands side by side) the same top was rebuilt byte for byte, and the command ended
+  SIGNOFF OPEN for the top and the fade-to-zero top, which is the same
+  database with the revision's tile: every check that fails stands on a pending row.
 - Release 1.0 (tag `release-1.0`, b7edce1) held the same partitions and a top with 3 pins over
   the slew limit. Its release bars (`signoff run --release`) passed on tile, searcher and
   tile-eco (release-1); the two tops were not run with them, since their open rows fail a release
@@ -34,8 +36,9 @@ down to zero (doc/interface.rst, Revisions).
 ## Targets and results
 
 Each figure names the run in runs/ that made it: signoff-2 (47dc714), clean-1 (64a570e), eco-1
-(e352bbd), clean-3 (292e3bd, `make signoff` from a clean checkout), release-1 and closure-5
-(5c334d4, the top's flow in a build folder of its own).
+(e352bbd), clean-3 (292e3bd), release-1, closure-5 (5c334d4, the top's flow in a build folder of
+its own) and clean-5 (bc176f8, from a clean checkout, whose figures for every level equal those
+named here).
 
 | target | requirement | base | fade-to-zero | run |
 |---|---|---|---|---|
@@ -46,19 +49,19 @@ Each figure names the run in runs/ that made it: signoff-2 (47dc714), clean-1 (6
 | core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz | setup +144.3 ps tile, +43.5 ps searcher, +37.1 ps top | +97.4 ps tile | signoff-2, eco-1, closure-5 |
 | hold at SS and FF | met | +10.6 ps tile, +9.8 ps searcher, +4.9 ps (FF) top | +10.6 ps tile | signoff-2, eco-1, closure-5 |
 | slew at every pin, partitions' pins included | at most 320 ps | met at every level | met (tile) | signoff-2, eco-1, closure-5 |
-| flat timing across the hierarchy | met at SS and FF | setup +37.1 ps, hold +4.9 ps (FF), both modes | not run | closure-5 (own script) |
+| flat timing across the hierarchy | met at SS and FF | setup +37.1 ps, hold +4.9 ps (FF), both modes | the same | closure-5, clean-5 (own script) |
 | density loop slack at SS | one cycle, no exception | +176.1 ps | +97.4 ps | signoff-2, eco-1 |
 | fade-to-zero ECO size | at most 150 cells added, 400 moved a tile | - | 144 added, 0 moved | eco-1 |
 | tile outline | about 1.4:1, 54% | 95.63 x 68.31 um, 53.5% | the same | clean-1, eco-1 |
 | searcher outline | about 1.2:1, 52% | 104.65 x 87.21 um, 51.2% | the same block | clean-1 |
 | channels between partitions | at most 12 um | 11.61 um widest | the same layout | closure-5 (own script) |
-| placed cells | about 108,000 | 91,446 and 44 macros; plan corrected | 144 more a tile | closure-5 (own script), eco-1 |
-| SLVT share | at most 28% of cells | 10.0% | about 10.6% (estimate from eco-1's 128 SLVT cells a tile) | closure-5 (own script) |
-| static IR drop | 3% per rail (1% a partition, 2% the top) | tile 0.37%, searcher 0.35%; top 0.97% (VDD) and 0.89% (VSS) by the own check; the command reads 2.71% and 2.59%, a fault of the command (below) | tile 0.37% | signoff-2, eco-1, closure-5 |
-| idle standard-cell power | at most 15% of full load | 7.5% at TT | not run | closure-5 (own script) |
-| clock skew, top against partitions | at most 100 ps | 49.7 ps at SS, 36.3 ps at FF | the same tree | closure-5 (own script) |
+| placed cells | about 108,000 | 91,446 and 44 macros; plan corrected | 91,986 and 44 macros | closure-5, clean-5 (own script) |
+| SLVT share | at most 28% of cells | 10.0% | 10.4% | closure-5, clean-5 (own script) |
+| static IR drop | 3% per rail (1% a partition, 2% the top) | tile 0.37%, searcher 0.35%; top 0.97% (VDD) and 0.89% (VSS) by the own check; the command reads 2.71% and 2.59%, a fault of the command (below) | tile 0.37%; top 0.97% and 0.89% by the own check | signoff-2, eco-1, closure-5, clean-5 |
+| idle standard-cell power | at most 15% of full load | 7.5% at TT | 7.5% at TT | closure-5, clean-5 (own script) |
+| clock skew, top against partitions | at most 100 ps | 49.7 ps at SS, 36.3 ps at FF | 49.9 ps at SS, 36.3 ps at FF | closure-5, clean-5 (own script) |
 | port skew | within 50 ps of the mean | 14.3 ps at SS | the same tree | closure-5 |
-| scan chains | shift clean at every level | 30 top chains, 4 a tile, 4 in the searcher: 0 bits lost | not run | closure-5 (own script) |
+| scan chains | shift clean at every level | 30 top chains, 4 a tile, 4 in the searcher: 0 bits lost | the same | closure-5, clean-5 (own script) |
 
 ## Open items
 
@@ -101,9 +104,11 @@ Icarus Verilog 13 and KLayout on the path, and the ASAP7 platform of OpenROAD-fl
   runs `signoff` on tile, searcher, top, tile-eco and top-eco, and then the project's own scripts
   on both revisions (`make signoff-scripts`: scan shift, four-state simulation, flat timing,
   clock skew, utilization, SLVT share, idle power, channels, cell and macro counts, the top's IR
-  drop). From a clean checkout (clean-3, `make -j2 signoff THREADS=4`) both revisions' flows
-  and views took 1 h 40 min, and each level's sign-off run 10 to 30 min more.
-- `make handoff` gathers both revisions' views into `build/handoff`.
+  drop). From a clean checkout (clean-5, `make -j2 signoff THREADS=4`) both revisions' flows
+  and views took 1 h 38 min. The sign-off runs follow one after another, partitions before their
+  tops, since a top's run reads its partitions' reports, and take 12 to 45 min each.
+- `make handoff` gathers both revisions' views into `build/handoff`, with a SHA256SUMS file
+  (clean-5: 54 views and the loop slack record).
 - `make place`, `make final-LEVEL`, `make views`, `make eco-tile` and `make views-eco` stop at a
   stage. Each stage saves a database and reruns only when the content of its inputs changes.
 - `make rows-48`, `make rows-96`, `make four-state`, `make top-checks`, `make bench-fade` and
