@@ -260,8 +260,9 @@ Top
 - Nets from the strip to the tiles and the trace lanes to the searcher run up to 220 um. Each
   partition's view holds its pins to the kit's 320 ps slew limit, so the top's repair buffers
   these nets at placement and again on the global routes. The global routes read the slew of such
-  a net up to 1.8 times lower than the extraction does, so the ECO rounds size drivers and add
-  repeaters where the extraction still shows a pin over the limit.
+  a net up to 1.8 times lower than the extraction does (clean-3's top, run record closure-5), so
+  the ECO rounds size drivers and add repeaters where the extraction still shows a pin over the
+  limit.
 - Signals use M1 to M7.
 
 Clocking
