@@ -213,15 +213,7 @@ signoff:
 		|| failed="$$failed flow"; \
 	$(MAKE) --no-print-directory -k views-eco THREADS=$(THREADS) \
 		|| failed="$$failed flow-eco"; \
-	for level in $(LEVELS); do \
-		rm -rf $(BUILD)/signoff/$$level; \
-		signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
-	done; \
-	for level in tile top; do \
-		rm -rf $(ECO)/signoff/$$level; \
-		signoff run signoff/$$level-eco.toml -D build=$(BUILD) -j $(THREADS) --out $(ECO)/signoff/$$level \
-			|| failed="$$failed $$level-eco"; \
-	done; \
+	BUILD=$(BUILD) THREADS=$(THREADS) bash scripts/signoff_levels.sh || failed="$$failed levels"; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
 	mkdir -p $(ECO)/signoff && ln -sfn ../../signoff/searcher $(ECO)/signoff/searcher; \
 	$(MAKE) --no-print-directory signoff-scripts BUILD=$(ECO) FOUR_STATE_RTL=$(ECO_SOURCE)/rtl \

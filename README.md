@@ -105,8 +105,9 @@ Icarus Verilog 13 and KLayout on the path, and the ASAP7 platform of OpenROAD-fl
   on both revisions (`make signoff-scripts`: scan shift, four-state simulation, flat timing,
   clock skew, utilization, SLVT share, idle power, channels, cell and macro counts, the top's IR
   drop). From a clean checkout (clean-5, `make -j2 signoff THREADS=4`) both revisions' flows
-  and views took 1 h 38 min. The sign-off runs follow one after another, partitions before their
-  tops, since a top's run reads its partitions' reports, and take 12 to 45 min each.
+  and views took 1 h 38 min. The sign-off runs (scripts/signoff_levels.sh) take 12 to 45 min
+  each: the three partitions side by side, then the two tops side by side, since a top's run
+  reads its partitions' reports.
 - `make handoff` gathers both revisions' views into `build/handoff`, with a SHA256SUMS file
   (clean-5: 54 views and the loop slack record).
 - `make place`, `make final-LEVEL`, `make views`, `make eco-tile` and `make views-eco` stop at a
