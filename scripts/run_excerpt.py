@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Print the worst setup and hold paths, the worst slews, the routing congestion and the DRC and
-LVS lines of a sign-off run, for a run record in runs/."""
 import argparse
 import json
 import re

@@ -1,6 +1,4 @@
 #!/bin/bash
-# Runs the sign-off command on every level of both revisions, each top after its partitions,
-# since a top's run reads its partitions' reports. Prints each verdict and fails if a run failed.
 set -u
 
 build=${BUILD:-build}
@@ -29,6 +27,7 @@ level tile-eco "$eco/signoff/tile" signoff/tile-eco.toml -D build="$build" &
 wait
 
 # TOPS
+# A top's run reads its partitions' reports, so the tops start once every partition has ended.
 level top "$build/signoff/top" signoff/top.toml &
 level top-eco "$eco/signoff/top" signoff/top-eco.toml -D build="$build" &
 wait
