@@ -1,6 +1,6 @@
 BUILD ?= build
 
-.PHONY: rows-48 rows-96 four-state top-checks scan-shift
+.PHONY: rows-48 rows-96 four-state top-checks scan-shift survivors
 
 # SIMULATION CHECKS
 rows-48 rows-96: rows-%:
@@ -11,6 +11,10 @@ four-state:
 
 top-checks:
 	BUILD=$(BUILD) THREADS=$(or $(THREADS),2) bash scripts/top_checks.sh
+
+# A search of each surviving control mutant of the top for a difference at the ports.
+survivors:
+	python3 tests/formal/survivors.py --out $(BUILD)/survivors --jobs $(or $(THREADS),4)
 
 scan-shift:
 	@case "$(LEVEL)" in tile|searcher|top) ;; *) echo "make scan-shift needs LEVEL=tile, searcher or top" >&2; exit 1;; esac
