@@ -285,7 +285,7 @@ the ports, so these checks do not count there.
 
 On the RTL ``make top-checks`` judged 3,853 quiet cycles in the idle run, 1,460 in ``clears`` and
 1,310 in ``phases``, and 13,088 average-bank clears in ``resets``. Each check was seen to fail on
-a copy of the RTL with a survivor's change made by hand (run record "Control mutants at the top").
+a copy of the RTL with a survivor's change (run record "Control mutants at the top").
 
 Revision runs
 -------------
@@ -361,7 +361,7 @@ that is not allowed (base RTL against the revision's outputs expected to pass), 
 alone with ``+expected`` on a missing folder.
 
 The revision's runs were also seen to catch the term without its nonzero test, which turns a
-count of 0 into 255. With the line changed by hand in a copy of the patched RTL
+count of 0 into 255. With the line changed in a copy of the patched RTL
 (``revision_bench.sh fade fade pass decay decay_zero fade_out`` with ``ECO_SOURCE`` on the copy),
 all three runs failed on ``rdo_tdata``. The first mismatches were all-zero words read as
 ``ffffffffffffffff`` at cycle 62,045 in ``decay`` and ``decay_zero`` and at cycle 21,476 in

@@ -40,7 +40,7 @@ register values (Verilator seed 7). The ``resets`` run gained a core reset whose
 follows the decision of a frame's beat 127, the only reset that holds a last mark over in
 strip stage S0. The testbench still passes on the RTL in ``resets`` (11,856 cycles, as before).
 
-Each survivor's change was made by hand in a copy of the RTL of 4f89e2c, and ``make top-checks``
+Each survivor's change was made in a copy of the RTL of 4f89e2c, and ``make top-checks``
 ran on each copy. The testbench passed in every run of every copy, so no port showed the change.
 
 .. list-table::

@@ -162,7 +162,7 @@ unannotated and be timed as ideal wires.
 Bad inputs
 ----------
 
-Each case was run by hand with the environment that make passes, from folders under
+Each case was run outside make with the environment that make passes, from folders under
 /var/cache/hognose-obw/h4/bad.
 
 .. list-table::
@@ -199,7 +199,7 @@ and libraries, and takes each latency midway between the derated early and late 
 in mode func only, where the gates are not held, and has no check of its own for registers
 without a clock edge beyond a missing arrival. ``make signoff-clock-skew``
 gave 93.2 ps at SS and 70.1 ps at FF (limit 100 ps), as in signoff-4. The idle power script sources
-it too. Run by hand at TT on the traces of the main flow's own run, it gave 7.5% as before. It was
+it too. Run outside make at TT on the traces of the main flow's own run, it gave 7.5% as before. It was
 not rebuilt from simulation.
 
 Not run
