@@ -470,64 +470,79 @@ Mutant survivors at the top
 ---------------------------
 
 The sign-off command's mutant check at the top leaves eleven mutants of its draw that no testbench
-run catches, eight of them in control logic. None of them changes a port of the top, so the
-testbench cannot see them, and the command runs its benches on the ports only. Where a survivor
-breaks a rule of the specification or the plan inside the top, ``make top-checks`` catches it. The
-last column names the check and the run in which it failed on a copy of the RTL with the change
-made by hand (run record "Control mutants at the top"). Numbers are those of mutants.csv.
+run catches, eight of them in control logic. None of them has been seen to change a port of the
+top, and the command runs its benches on the ports only. Where a survivor breaks a rule of the
+specification or the plan inside the top, ``make top-checks`` catches it (run record "Control
+mutants at the top", on a copy of the RTL with the change). ``make survivors`` searches each
+control survivor formally for an input sequence that makes a port differ, in the specified
+environment (run record "Formal search of the control survivors"). A proof that none exists means
+that no testbench run can catch the mutant. Numbers are those of mutants.csv.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 36 24
+   :widths: 7 27 30 18 18
 
    * - mutant
      - change
      - why no port shows it
-     - covered by
+     - port difference (``make survivors``)
+     - inside the top
    * - 7
-     - ``decay`` of strip stage S1, tile 0, not reset
-     - The stale shift reaches tile 0 under an empty slot after a reset, and the tile ignores it.
-     - slot fields, every run but ``resets``
+     - ``decay`` of strip stage S1, tile 2, not reset
+     - The stale shift reaches tile 2 under an empty slot after a reset, and the tile ignores it.
+     - not searched (not a control mutant)
+     - slot fields, on tile 0's field, every run but ``resets``
    * - 13
      - searcher takes traces and a last mark outside a frame
      - The top sends traces only on bin slots of a last spectrum, whose beat 0 carries the first
        mark, and a last mark only on beat 127 of such a spectrum.
+     - not searched (not a control mutant)
      - none, no specified register changes
    * - 23
      - strip gate held open while no tile is active
      - Only the strip's clock runs more often.
+     - not searched (not a control mutant)
      - idle gates, every run but ``reset_release``
    * - 90
      - results admission flag set outside a pair of beats
      - The flag is read only on beat 1, which always follows a beat 0 that sets it.
+     - undecided in 2,400 s
      - none, no specified register changes
    * - 92
      - results FIFO gate always open
      - Only the FIFO's clock runs more often.
+     - undecided in 2,400 s
      - idle gates, every run but ``reset_release``
    * - 96
-     - ``slot_index`` of strip stage S1, tile 0, not reset
-     - The stale index reaches tile 0 under an empty slot after a reset.
-     - slot fields, every run
+     - ``slot_index`` of strip stage S1, tile 3, not reset
+     - The stale index reaches tile 3 under an empty slot after a reset.
+     - none exists (proved)
+     - slot fields, on tile 0's field, every run
    * - 98
      - an apply acts at edge *E* + 1 and again at *E* + 2
      - The second copy takes the same settings, because the settings registers change only at
-       control edges and the next write cannot land before edge *E* + 4.
+       control edges and the next write cannot land before edge *E* + 4. The control port takes
+       no transfer during a core reset, so no level is high at the first edge after one.
+     - none exists (proved)
      - none, no specified register changes
    * - 100
      - tile 0's clear slots do not write its average bank
      - The first spectrum of the next window writes every word before any spectrum reads one.
+     - differs only at the bank's write pins, by the clear's own write (the bank is cut out)
      - average clears, every run
    * - 101
      - ``slot_row`` of strip stage S1, tile 0, not reset
      - The stale row reaches tile 0 under an empty slot after a reset.
+     - none exists (proved)
      - slot fields, every run but ``resets``
    * - 102
      - the last mark in strip stage S0 not reset
      - A reset right after a frame's beat 127 sends a last mark on an empty slot, which the
        searcher ignores outside a frame.
+     - undecided in 2,400 s
      - slot fields, ``resets``
    * - 107
-     - ``slot_i`` of strip stage S0, tile 0, not reset
-     - The stale sample reaches tile 0 under an empty slot after a reset.
-     - slot fields, every run
+     - ``slot_i`` of strip stage S0, tile 3, not reset
+     - The stale sample reaches tile 3 under an empty slot after a reset.
+     - undecided in 2,400 s
+     - slot fields, on tile 0's field, every run

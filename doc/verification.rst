@@ -287,6 +287,17 @@ On the RTL ``make top-checks`` judged 3,853 quiet cycles in the idle run, 1,460 
 1,310 in ``phases``, and 13,088 average-bank clears in ``resets``. Each check was seen to fail on
 a copy of the RTL with a survivor's change (run record "Control mutants at the top").
 
+``make survivors`` searches each control survivor of the command's draw for an input sequence that
+makes a port of the top differ, with Yosys and ABC on a miter of the RTL and a copy with the
+mutant's change. The model keeps the specified environment (``ctrl_clk`` rising with every second
+rising edge of ``clk``, resets of at least their minimum length, test mode off) and starts both
+designs from the reset state. The SRAM macros and the instances that a proof does not need are cut
+out, with their outputs shared by both designs and their inputs compared like ports, and a macro
+pin that the macro ignores while idle is held at zero in both. A difference comes with the
+outputs that show it first, which is the test to add. Four mutants that the testbench catches run
+alongside and must come out different. A survivor without a verdict in 2,400 s fails the target
+(run record "Formal search of the control survivors").
+
 Revision runs
 -------------
 

@@ -30,3 +30,5 @@ clean-3,292e3bd,all,make signoff (both revisions),3.7,0.0,3.7,0,0,91486,,tile se
 release-1,292e3bd,tile searcher tile-eco,sign-off --release,,,,,,,,SIGNOFF PASS on all three; tops not run with --release (open rows)
 closure-5,5c334d4,top,sign-off,37.1,0.0,4.9,0,0,15948,92954,view slew limits and ECO slew repair: electrical passes (0 pins over 320 ps; was 3 and 67 unseen at partition pins); command IR 2.71% (tool); 12/20 control mutants
 clean-5,bc176f8,all,make signoff (both revisions),37.1,0.0,4.9,0,0,91446,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF OPEN (mutants; IR tool row; record); top final DEF identical to closure-5; make handoff 54 views
+mutants-2,04fe6e4,top,formal search (make survivors),,,,,,,,control survivors 96 98 101 proved without a port difference; 100 differs only at tile 0's average-bank write pins; 90 92 102 107 undecided after 2400 s; controls 3 29 93 104 differ
+clean-6,0a9e8af,all,make signoff (both revisions),37.1,0.0,4.9,0,0,91446,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF OPEN (mutants; IR tool row 2.71%; record); final DEFs identical to clean-5; own scripts pass both revisions; 2 h 47 min
