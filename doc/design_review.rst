@@ -506,7 +506,7 @@ that no testbench run can catch the mutant. Numbers are those of mutants.csv.
    * - 90
      - results admission flag set outside a pair of beats
      - The flag is read only on beat 1, which always follows a beat 0 that sets it.
-     - undecided in 2,400 s
+     - undecided in 2,400 s, and again in 7,200 s
      - none, no specified register changes
    * - 92
      - results FIFO gate always open
@@ -544,5 +544,5 @@ that no testbench run can catch the mutant. Numbers are those of mutants.csv.
    * - 107
      - ``slot_i`` of strip stage S0, tile 3, not reset
      - The stale sample reaches tile 3 under an empty slot after a reset.
-     - undecided in 2,400 s
+     - undecided in 2,400 s, and again in 7,200 s
      - slot fields, on tile 0's field, every run

@@ -135,6 +135,13 @@ Before and after
      - none
      - 3 of 8 (96, 98, 101)
 
+A second run of 107 and 90 alone, with 7,200 s each (``--only 107,90 --seconds 7200``, on commit
+8c2ed89, output in /var/cache/hognose-obw/surv9), ended the same way::
+
+   107  survivor  undecided   7218 s  strip stage S0 I sample of tile 3 kept through a reset: no verdict in 7200 s (PDR on 3497 latches)
+    90  survivor  undecided   7221 s  results admission flag set to one in every cycle without a first beat: no verdict in 7200 s (PDR on 6150 latches)
+  SURVIVORS FAIL: 107 90
+
 The control-mutant bar has now been missed by three different attempts: tests at the ports,
 checks inside the top and a formal search for tests. The row stays in signoff/pending with 12 of
 20 and its cause.
@@ -146,5 +153,5 @@ Not checked
   zero, not from every power-up value, although any such value can be loaded through the inputs
   before a later reset.
 - 100 needs the average bank's contents in the model to go further, which was not tried.
-- The search was not run on the four survivors of the all-logic draw (7, 13, 23), which meet
+- The search was not run on the three survivors of the all-logic draw (7, 13, 23), which meet
   their bar.

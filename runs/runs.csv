@@ -32,3 +32,5 @@ closure-5,5c334d4,top,sign-off,37.1,0.0,4.9,0,0,15948,92954,view slew limits and
 clean-5,bc176f8,all,make signoff (both revisions),37.1,0.0,4.9,0,0,91446,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF OPEN (mutants; IR tool row; record); top final DEF identical to closure-5; make handoff 54 views
 mutants-2,04fe6e4,top,formal search (make survivors),,,,,,,,control survivors 96 98 101 proved without a port difference; 100 differs only at tile 0's average-bank write pins; 90 92 102 107 undecided after 2400 s; controls 3 29 93 104 differ
 clean-6,0a9e8af,all,make signoff (both revisions),37.1,0.0,4.9,0,0,91446,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF OPEN (mutants; IR tool row 2.71%; record); final DEFs identical to clean-5; own scripts pass both revisions; 2 h 47 min
+clean-7,8c2ed89,all,make signoff (both revisions; new machine),37.1,0.0,4.9,0,0,91446,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF OPEN (mutants; IR tool row 2.7061%; record); every figure as clean-6; own scripts pass both revisions; 2 h 53 min; handoff sums in runs/clean-7-handoff.sha256
+mutants-2b,8c2ed89,top,formal search (make survivors --only 107,90 --seconds 7200),,,,,,,,107 and 90 undecided again after 7200 s
