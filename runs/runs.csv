@@ -34,3 +34,4 @@ mutants-2,04fe6e4,top,formal search (make survivors),,,,,,,,control survivors 96
 clean-6,0a9e8af,all,make signoff (both revisions),37.1,0.0,4.9,0,0,91446,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF OPEN (mutants; IR tool row 2.71%; record); final DEFs identical to clean-5; own scripts pass both revisions; 2 h 47 min
 clean-7,8c2ed89,all,make signoff (both revisions; new machine),37.1,0.0,4.9,0,0,91446,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF OPEN (mutants; IR tool row 2.7061%; record); every figure as clean-6; own scripts pass both revisions; 2 h 53 min; handoff sums in runs/clean-7-handoff.sha256
 mutants-2b,8c2ed89,top,formal search (make survivors --only 107,90 --seconds 7200),,,,,,,,107 and 90 undecided again after 7200 s
+release-2,8c2ed89,all,sign-off --release,,,,,,,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF FAIL on mutants ir record only (their pending rows)
