@@ -14,31 +14,35 @@ down to zero (doc/interface.rst, Revisions).
 ## Status
 
 - **Signed off** (SIGNOFF PASS): the base tile and the searcher (signoff-2, repeated from clean
-  checkouts in clean-1, clean-3 and clean-5), and the fade-to-zero tile (eco-1, clean-3 and
-  clean-5: 144 cells added, none moved, loop slack +97.4 ps).
-- **Not signed off**: the top, in both revisions. The best routed top (closure-5) passes DRC,
+  checkouts in clean-1, clean-3, clean-5, clean-6 and clean-7), and the fade-to-zero tile (eco-1,
+  clean-3, clean-5, clean-6 and clean-7: 144 cells added, none moved, loop slack +97.4 ps). All
+  three pass the release bars (`signoff run --release`, release-2).
+- **Not signed off**: the top, in both revisions. The best routed top (closure-5, rebuilt byte for
+  byte by `make signoff` in clean-5 and clean-6, and with the same figures in clean-7) passes DRC,
   LVS, equivalence, gate-level simulation, setup and hold at SS and FF (+37.1 ps and +4.9 ps),
   slew, capacitance and fanout, the clock and port-skew checks and the supply grid, and every one
   of the project's own scripts, the top's IR drop among them (0.97% and 0.89%). It misses the
-  control-mutant bar (12 of 20 against 14), and the command's own IR figure for it is a fault of
-  the command (below). From a clean checkout (clean-5: the flows of `make signoff`, then its
-  sign-off commands side by side) the same top was rebuilt byte for byte, and the command ended
-  SIGNOFF OPEN for the top and the fade-to-zero top, which is the same
-  database with the revision's tile: every check that fails stands on a pending row.
-- Release 1.0 (tag `release-1.0`, b7edce1) held the same partitions and a top with 3 pins over
-  the slew limit. Its release bars (`signoff run --release`) passed on tile, searcher and
-  tile-eco (release-1); the two tops were not run with them, since their open rows fail a release
-  run by design.
+  control-mutant bar (12 of 20 against 14), which three different attempts have not met (below),
+  and the command's own IR figure for it is a fault of the command (below). The command ends
+  SIGNOFF OPEN for the top and for the fade-to-zero top, which is the same database with the
+  revision's tile: every check that fails stands on a pending row, and a release run fails on them
+  (release-2).
+- **Release 1.1** is commit c13ccc1, tagged `release-1.1`; the commit after it changes only this
+  README, which declares it. It hands over both revisions from the databases of clean-7, with
+  the top not signed off and its misses listed below, and its release runs are release-2. Its
+  flow inputs are those of clean-6 (0a9e8af) and clean-7 (8c2ed89). Release 1.0 (commit b7edce1,
+  tagged `release-1.0`) held the same partitions and a top with 3 pins over the slew limit,
+  which closure-5 closed.
 - The hand-off views of every level and both revisions come from `make handoff`
-  (doc/integration.rst, Views). Both tops are handed over from the best routed database, with
-  the misses below.
+  (doc/integration.rst, Views).
 
 ## Targets and results
 
 Each figure names the run in runs/ that made it: signoff-2 (47dc714), clean-1 (64a570e), eco-1
-(e352bbd), clean-3 (292e3bd), release-1, closure-5 (5c334d4, the top's flow in a build folder of
-its own) and clean-5 (bc176f8, from a clean checkout, whose figures for every level equal those
-named here).
+(e352bbd), clean-3 (292e3bd), closure-5 (5c334d4, the top's flow in a build folder of its own),
+clean-5 (bc176f8), clean-6 (0a9e8af) and clean-7 (8c2ed89). clean-5, clean-6 and clean-7 ran
+`make signoff` from clean checkouts, clean-7 on a machine that held no earlier build, and their
+figures for every level equal those named here.
 
 | target | requirement | base | fade-to-zero | run |
 |---|---|---|---|---|
@@ -67,10 +71,16 @@ named here).
 
 Every miss stands in `signoff/pending` with its figure:
 
-- Control mutants at the top: 12 of 20 caught against a bar of 14 (mutants-1, closure-5). No
-  survivor changes a port of the top, and the command's benches compare ports only, on a
-  flattened netlist. `make top-checks` catches 6 of the 8 survivors inside the top, and 2 change
-  no port and no specified register (doc/design_review.rst, Mutant survivors at the top).
+- Control mutants at the top: 12 of 20 caught against a bar of 14 (closure-5, clean-6, clean-7).
+  Three different attempts have not met the bar. Tests at the ports caught none of the eight
+  survivors (mutants-1). `make top-checks` catches 6 of them inside the top, but the command's
+  benches compare ports only, on a flattened netlist. `make survivors` searched each survivor
+  formally for an input sequence that changes a port (mutants-2). It proved that none exists for
+  96, 98 and 101, found only the clear's own write at a RAM's pins for 100, and ended without a
+  verdict for 90, 92, 102 and 107 after 2,400 s each (90 and 107 again after 7,200 s), so it found
+  no test to add. The survivors are resets of fields that an empty slot carries, the edge detection
+  of an apply, the results admission flag and the results FIFO's clock gate (doc/design_review.rst,
+  Mutant survivors at the top).
 - The top's sign-off record: the top has had no whole run without a miss, so runs/signoff.csv holds
   no row for it.
 - The command's IR figure at the top, a fault of the command (below).
@@ -79,12 +89,12 @@ Every miss stands in `signoff/pending` with its figure:
 
 The sign-off command's IR figure for the top is not the design's: it puts each hardened block's
 whole power on one M1 node at the block's centre, while the blocks' supply pins are M6 straps
-joined to the top's M7 straps by vias. Run again in closure-5, it gave the same figures. That item
-stays open with a reason that starts with `tool:`. The project's own check `make signoff-top-ir`
-(scripts/signoff_top_ir.py, part of `make signoff-scripts`) stands in for it: it solves the top's
-supply wires and vias as a resistive mesh, with each block drawing its signed-off power through
-its pins and their vias, and the top fed where the chip's M8 mesh (10.8 um for each net,
-doc/integration.rst, Power) crosses the top's M7 straps.
+joined to the top's M7 straps by vias. Run again in closure-5, clean-6 and clean-7, it gave the
+same figures. That item stays open with a reason that starts with `tool:`. The project's own check
+`make signoff-top-ir` (scripts/signoff_top_ir.py, part of `make signoff-scripts`) stands in for it:
+it solves the top's supply wires and vias as a resistive mesh, with each block drawing its
+signed-off power through its pins and their vias, and the top fed where the chip's M8 mesh (10.8 um
+for each net, doc/integration.rst, Power) crosses the top's M7 straps.
 
 The command checks no slew at the top's own ports, since no Liberty limit applies there. The
 top's ECO rounds hold the ports to 320 ps as well (closure-5 ends with none over).
@@ -104,16 +114,18 @@ Icarus Verilog 13 and KLayout on the path, and the ASAP7 platform of OpenROAD-fl
   runs `signoff` on tile, searcher, top, tile-eco and top-eco, and then the project's own scripts
   on both revisions (`make signoff-scripts`: scan shift, four-state simulation, flat timing,
   clock skew, utilization, SLVT share, idle power, channels, cell and macro counts, the top's IR
-  drop). From a clean checkout (clean-5, `make -j2 signoff THREADS=4`) both revisions' flows
-  and views took 1 h 38 min. The sign-off runs (scripts/signoff_levels.sh) take 12 to 45 min
-  each: the three partitions side by side, then the two tops side by side, since a top's run
-  reads its partitions' reports.
+  drop). From a clean checkout (clean-7, `make -j2 signoff THREADS=4`) both revisions' flows
+  and views took 1 h 46 min, the sign-off runs (scripts/signoff_levels.sh) 39 min with the three
+  partitions side by side and then the two tops side by side, since a top's run reads its
+  partitions' reports, and the own scripts of both revisions 28 min.
 - `make handoff` gathers both revisions' views into `build/handoff`, with a SHA256SUMS file
-  (clean-5: 54 views and the loop slack record).
+  (clean-7: 54 views and the loop slack record; their sums are in runs/clean-7-handoff.sha256).
 - `make place`, `make final-LEVEL`, `make views`, `make eco-tile` and `make views-eco` stop at a
   stage. Each stage saves a database and reruns only when the content of its inputs changes.
 - `make rows-48`, `make rows-96`, `make four-state`, `make top-checks`, `make bench-fade` and
   `make scan-shift LEVEL=tile` run the project's own checks on their own.
+- `make survivors` searches the top's surviving control mutants for a test (mutants-2, about
+  50 min at `THREADS=6`). It fails while a survivor is undecided or differs, and it does today.
 - `python3 tests/generate_cases.py` regenerates the testbench cases from the reference model
   (`--fade` for the revision's expected outputs).
 
