@@ -53,19 +53,19 @@ figures for every level equal those named here.
 | core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz | setup +144.3 ps tile, +43.5 ps searcher, +37.1 ps top | +97.4 ps tile | signoff-2, eco-1, closure-5 |
 | hold at SS and FF | met | +10.6 ps tile, +9.8 ps searcher, +4.9 ps (FF) top | +10.6 ps tile | signoff-2, eco-1, closure-5 |
 | slew at every pin, partitions' pins included | at most 320 ps | met at every level | met (tile) | signoff-2, eco-1, closure-5 |
-| flat timing across the hierarchy | met at SS and FF | setup +37.1 ps, hold +4.9 ps (FF), both modes | the same | closure-5, clean-5 (own script) |
+| flat timing across the hierarchy | met at SS and FF | setup +37.1 ps, hold +4.9 ps (FF), both modes | the same | closure-5, clean-7 (own script) |
 | density loop slack at SS | one cycle, no exception | +176.1 ps | +97.4 ps | signoff-2, eco-1 |
 | fade-to-zero ECO size | at most 150 cells added, 400 moved a tile | - | 144 added, 0 moved | eco-1 |
 | tile outline | about 1.4:1, 54% | 95.63 x 68.31 um, 53.5% | the same | clean-1, eco-1 |
 | searcher outline | about 1.2:1, 52% | 104.65 x 87.21 um, 51.2% | the same block | clean-1 |
 | channels between partitions | at most 12 um | 11.61 um widest | the same layout | closure-5 (own script) |
-| placed cells | about 108,000 | 91,446 and 44 macros; plan corrected | 91,986 and 44 macros | closure-5, clean-5 (own script) |
-| SLVT share | at most 28% of cells | 10.0% | 10.4% | closure-5, clean-5 (own script) |
-| static IR drop | 3% per rail (1% a partition, 2% the top) | tile 0.37%, searcher 0.35%; top 0.97% (VDD) and 0.89% (VSS) by the own check; the command reads 2.71% and 2.59%, a fault of the command (below) | tile 0.37%; top 0.97% and 0.89% by the own check | signoff-2, eco-1, closure-5, clean-5 |
-| idle standard-cell power | at most 15% of full load | 7.5% at TT | 7.5% at TT | closure-5, clean-5 (own script) |
-| clock skew, top against partitions | at most 100 ps | 49.7 ps at SS, 36.3 ps at FF | 49.9 ps at SS, 36.3 ps at FF | closure-5, clean-5 (own script) |
+| placed cells | about 108,000 | 91,446 and 44 macros; plan corrected | 91,986 and 44 macros | closure-5, clean-7 (own script) |
+| SLVT share | at most 28% of cells | 10.0% | 10.4% | closure-5, clean-7 (own script) |
+| static IR drop | 3% per rail (1% a partition, 2% the top) | tile 0.37%, searcher 0.35%; top 0.97% (VDD) and 0.89% (VSS) by the own check; the command reads 2.71% and 2.59%, a fault of the command (below) | tile 0.37%; top 0.97% and 0.89% by the own check | signoff-2, eco-1, closure-5, clean-7 |
+| idle standard-cell power | at most 15% of full load | 7.5% at TT | 7.5% at TT | closure-5, clean-7 (own script) |
+| clock skew, top against partitions | at most 100 ps | 49.7 ps at SS, 36.3 ps at FF | 49.9 ps at SS, 36.3 ps at FF | closure-5, clean-7 (own script) |
 | port skew | within 50 ps of the mean | 14.3 ps at SS | the same tree | closure-5 |
-| scan chains | shift clean at every level | 30 top chains, 4 a tile, 4 in the searcher: 0 bits lost | the same | closure-5, clean-5 (own script) |
+| scan chains | shift clean at every level | 30 top chains, 4 a tile, 4 in the searcher: 0 bits lost | the same | closure-5, clean-7 (own script) |
 
 ## Open items
 
