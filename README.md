@@ -27,7 +27,7 @@ down to zero (doc/interface.rst, Revisions).
   SIGNOFF OPEN for the top and for the fade-to-zero top, which is the same database with the
   revision's tile: every check that fails stands on a pending row, and a release run fails on them
   (release-2).
-- **Release 1.1** is commit c13ccc1, tagged `release-1.1`; the commit after it changes only this
+- **Release 1.1** is commit c13ccc1, tagged `release-1.1`; the commits after it change only this
   README, which declares it. It hands over both revisions from the databases of clean-7, with
   the top not signed off and its misses listed below, and its release runs are release-2. Its
   flow inputs are those of clean-6 (0a9e8af) and clean-7 (8c2ed89). Release 1.0 (commit b7edce1,
