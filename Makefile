@@ -203,6 +203,19 @@ include tests/tests.mk
 include flow/signoff.mk
 include flow/eco.mk
 
+# MEMORY MACRO LIBERTY
+# The sign-off configurations time the memory macros with a copy of the kit's Liberty that has no
+# power of its own, and add the requirements' power to each instance. The copies are written at
+# every call, in a second, and never committed.
+MACRO_LIBS := fakeregfile_128x64 fakeram7_128x64
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: macro-libs
+macro-libs:
+	@for macro in $(MACRO_LIBS); do \
+		python3 scripts/macro_liberty.py $(KIT_NLDM)/$$macro.lib $(BUILD)/kit/$$macro.lib || exit 1; \
+	done
+
 # SIGN-OFF
 # Every level from its RTL to GDS, then the sign-off command on each level and the project's own
 # scripts. Every part runs even when an earlier one fails, and the target fails at the end.
@@ -213,6 +226,7 @@ signoff:
 		|| failed="$$failed flow"; \
 	$(MAKE) --no-print-directory -k views-eco THREADS=$(THREADS) \
 		|| failed="$$failed flow-eco"; \
+	$(MAKE) --no-print-directory macro-libs || failed="$$failed macro-libs"; \
 	BUILD=$(BUILD) THREADS=$(THREADS) bash scripts/signoff_levels.sh || failed="$$failed levels"; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
 	mkdir -p $(ECO)/signoff && ln -sfn ../../signoff/searcher $(ECO)/signoff/searcher; \

@@ -9,7 +9,7 @@ searcher,excepted_endpoints,0
 searcher,exceptions,2
 searcher,hold_slack_ns,0.00979
 searcher,period_ns,1
-searcher,power_mw,35.7023
+searcher,power_mw,13.3547
 searcher,setup_slack_ns,0.043508
 searcher,synth_cells,20822
 searcher,timed_endpoints,7782
@@ -24,7 +24,7 @@ tile,excepted_endpoints,0
 tile,exceptions,2
 tile,hold_slack_ns,0.010588
 tile,period_ns,1
-tile,power_mw,67.611
+tile,power_mw,18.6299
 tile,setup_slack_ns,0.144285
 tile,synth_cells,11948
 tile,timed_endpoints,6414
@@ -39,7 +39,7 @@ tile-eco,excepted_endpoints,0
 tile-eco,exceptions,2
 tile-eco,hold_slack_ns,0.010588
 tile-eco,period_ns,1
-tile-eco,power_mw,67.6492
+tile-eco,power_mw,18.6681
 tile-eco,setup_slack_ns,0.097391
 tile-eco,synth_cells,12410
 tile-eco,timed_endpoints,6414

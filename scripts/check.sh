@@ -63,6 +63,8 @@ revision_checks() {
 }
 
 run lock signoff lock
+run macro-libs make macro-libs
+run macro-libs-fails bash tests/macro_liberty_fails.sh
 
 function_checks tile &
 function_checks searcher &

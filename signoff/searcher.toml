@@ -29,13 +29,18 @@ output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 15
 
+# The memory macros are timed with a run-time copy of the kit's Liberty that has no power of its
+# own (make macro-libs, scripts/macro_liberty.py), so that the figure of [power] macro_mw, the
+# requirements' power of each macro, is the whole of a macro's power.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+lib = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "build/kit/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
+lib = { slow = "build/kit/fakeram7_128x64.lib", typical = "build/kit/fakeram7_128x64.lib", fast = "build/kit/fakeram7_128x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
