@@ -217,8 +217,9 @@ macro-libs:
 	done
 
 # SIGN-OFF
-# Every level from its RTL to GDS, then the sign-off command on each level and the project's own
-# scripts. Every part runs even when an earlier one fails, and the target fails at the end.
+# Every level from its RTL to GDS, then the sign-off command on each level, the project's own
+# scripts and the revision's gate-level runs. Every part runs even when an earlier one fails, and
+# the target fails at the end.
 .PHONY: signoff
 signoff:
 	@failed=""; \
@@ -232,6 +233,7 @@ signoff:
 	mkdir -p $(ECO)/signoff && ln -sfn ../../signoff/searcher $(ECO)/signoff/searcher; \
 	$(MAKE) --no-print-directory signoff-scripts BUILD=$(ECO) FOUR_STATE_RTL=$(ECO_SOURCE)/rtl \
 		|| failed="$$failed scripts-eco"; \
+	$(MAKE) --no-print-directory bench-fade-gates THREADS=$(THREADS) || failed="$$failed bench-fade-gates"; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"
 

@@ -277,21 +277,21 @@ for it say so.
      - run eco-1: in ``tile-eco`` ``frozen`` finds no change to the clock tree, ports, pins or
        outline against the base tile, and hold at FF is +10.6 ps, the base's figure, on a path
        outside the loop. The netlist step made 128 SLVT cells a tile (the term without its
-       decode, the AND2 and the inverters) and 16 LVT for the decode. Not yet covered: the
-       chip's SLVT share, since ``make signoff-slvt`` has not run on the revision.
+       decode, the AND2 and the inverters) and 16 LVT for the decode. ``make signoff-slvt``
+       on the revision reads 10.4% of the chip's cells (clean-5, clean-6 and clean-7, against
+       10.0% in the base), within the 28% limit.
    * - F11
      - The plan implied that the revision's top needs no work, and named no top sign-off, tile
        views or top IR drop.
      - The revision's top is the base top with the revised tile's views and GDS
        (``make eco-top``), with a sign-off configuration of its own that runs the revision's
        bench and the top's IR drop.
-     - not yet covered: the ``top-eco`` sign-off. Run eco-1 made the revision's top from
-       signoff-4's and ran only ``lock``, ``frozen``, ``levels``, ``macros``, ``slack``,
-       ``clocks`` and ``electrical``. Lock, frozen (against the base top) and macros pass, and
-       slack, clocks and electrical give signoff-4's figures with its open items. Levels fails,
-       because it found no run that had judged the revision's tile GDS in the build folder it
-       reads. The top bench on the revision's expected outputs and the top's IR drop have not
-       run.
+     - clean-5, clean-6 and clean-7, each a whole ``top-eco`` run in ``make signoff``. Frozen
+       (against the base top), levels and goals pass, and the top bench and gate-level
+       simulation pass every run on the revision's expected outputs (``workload``, ``decay``,
+       ``passes`` and ``lanes`` on the revision's own). The run ends SIGNOFF OPEN on the
+       base top's open items (mutants, the command's IR figure and record). The own top IR
+       check reads 0.97% (VDD) and 0.89% (VSS) on the revision's top in clean-7.
    * - F12
      - Nothing said that the revision's bench runs on the patched RTL and the ECO netlist, or
        that *k* = 0 must give the same outputs in both revisions.
@@ -301,9 +301,12 @@ for it say so.
      - ``decay_zero`` and ``fade_out`` in ``make bench-base``, ``bench-fade`` and
        ``bench-fade-pair``, all passing on the RTL. In ``tile-eco`` (run eco-1) the revision's
        twelve runs pass on the patched RTL, and on the patched synthesized netlist and the ECO
-       netlist from three random starts and from all ones. ``decay_zero`` and ``fade_out`` are
-       not among the sign-off bench's runs, so they have not run on the ECO netlist. The top
-       bench of ``top-eco`` has not run.
+       netlist from three random starts and from all ones. The top bench of ``top-eco`` passes
+       the twelve runs on the revision's expected outputs, on the RTL and at gate level (clean-5
+       to clean-7). ``make bench-fade-gates`` runs ``decay``, ``decay_zero`` and ``fade_out`` with
+       every tile as the ECO netlist, from three random starts and from all ones, and all twelve
+       pass; with the base's routed netlist ``decay`` and ``fade_out`` fail on ``rdo_tdata``
+       from every start (on clean-7's build).
 
 Top clock tree and resets
 -------------------------
@@ -454,8 +457,9 @@ sign-off yet, and the rows that wait for it say so.
        ECO. After the routed pads of its first round the groups lay between 379.4 and 419.4 ps at
        SS and between 237.7 and 257.5 ps at FF. Port skew met its 50 ps bar in the sign-off of
        closure-3 (20.9 ps at SS) and of closure-4, and ``make signoff-clock-skew`` met its 100 ps
-       limit in closure-3 (50.1 ps at SS, 38.4 ps at FF). Not yet covered: the revision's top,
-       whose ``top-eco`` sign-off has not run.
+       limit in closure-3 (50.1 ps at SS, 38.4 ps at FF). On the revision's top the port skew
+       passes in ``top-eco`` and ``make signoff-clock-skew`` reads 49.9 ps at SS and 36.3 ps at
+       FF (clean-7).
    * - C12
      - The target of about 420 ps was set by one ungated region at 425 ps and the strip's
        regions at 398 ps, not by the partitions.

@@ -765,20 +765,19 @@ The bank read data is the start of the loop's critical path.
   none, so 6 of the 150 are left.
 - The term's cells are SLVT, as the rest of the loop, and the decode of *k* is LVT. In run eco-1
   a tile gained 128 SLVT cells (the term without its decode, the AND2 and the inverters) and 16
-  LVT. Four tiles' 512 SLVT cells would raise the chip's SLVT share from 9.7% (signoff-4) by
-  about 0.6 points, against the limit of 28%. That is an estimate, since ``make signoff-slvt``
-  has not run on the revision.
+  LVT. Four tiles' 512 SLVT cells raise the chip's SLVT share from 10.0% to 10.4%
+  (``make signoff-slvt`` in clean-5 to clean-7), against the limit of 28%.
 - The clock tree is frozen. No flop is added, so the tree gains no sink, and its buffers, nets
   and wires must stay as they are. The sign-off's frozen check compares them, with the ports,
   pins and outline, against the base tile's final database. In ``tile-eco`` (run eco-1) it
   found no change to any of them, and the tile's abstract equals the base's.
 - The tile's ports, pins and outline stay as they are, so the revision's top is the base top
   with the revision's tile views and GDS. It has its own sign-off configuration, with the top
-  bench on the revision's expected outputs and the top's IR drop with the revised tile. Run
-  eco-1 made that top from signoff-4's and ran only part of ``top-eco``. Its frozen check passes
-  against the base top, and its timing equals the base top's with the same open items. Its
-  levels check fails, because it found no run that had judged the revision's tile GDS in the
-  build folder it reads, and the top bench, the top's IR drop and a whole run of ``top-eco`` have not been run.
+  bench on the revision's expected outputs and the top's IR drop with the revised tile.
+  ``make signoff`` runs the whole of ``top-eco`` (clean-5 to clean-7). Its frozen check passes
+  against the base top, its levels check finds both partitions signed off, its bench passes on
+  the revision's expected outputs, and its timing equals the base top's with the same open
+  items.
 
 The revision has its own sign-off configuration with the tile's limits, a frozen table against
 the routed base tile, and the cell budget above as its goals. Its loop slack is a row of
@@ -790,5 +789,6 @@ passes (verification plan, Revision runs).
 
 ``tile-eco`` ends SIGNOFF PASS in run eco-1. Its bench passed the twelve runs on the patched RTL,
 and its gate-level simulation passed them on the patched synthesized netlist and on the ECO
-netlist. ``decay_zero`` and ``fade_out`` are not among the sign-off bench's runs, so they have run
-on the patched RTL alone.
+netlist. ``decay_zero`` and ``fade_out`` are not among the sign-off bench's runs, so
+``make bench-fade-gates`` runs them, with ``decay``, on the routed tiles' netlists (verification
+plan, Revision runs).

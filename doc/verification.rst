@@ -305,7 +305,8 @@ The fade-to-zero RTL is the frozen RTL with the patch eco/fade_to_zero.patch app
 (``make eco-source``, into ``$(BUILD)/eco-src``). scripts/revision_bench.sh builds the testbench on
 either RTL and runs the cases with either revision's expected outputs. A run that must fail passes
 only when the testbench ends with ``BENCH FAIL`` after a mismatch on ``rdo_tdata``, so a case that
-cannot be read does not count as the expected failure. CI runs all three targets.
+cannot be read does not count as the expected failure. CI runs the three RTL targets, and
+``make signoff`` runs ``bench-fade-gates`` once both revisions' tiles are routed.
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +332,13 @@ cannot be read does not count as the expected failure. CI runs all three targets
      - the other revision's
      - ``decay``, ``passes``, ``fade_out``
      - every run fails on ``rdo_tdata``
+   * - ``bench-fade-gates``
+     - every tile as the revision's ECO netlist, then as the base's routed netlist, the rest
+       the patched RTL
+     - fade to zero, the base's for ``decay_zero``
+     - ``decay``, ``decay_zero``, ``fade_out`` on the ECO netlist, then ``decay`` and
+       ``fade_out`` on the base's, each from three random starts and from all ones
+     - every run passes on the ECO netlist, and every run fails on ``rdo_tdata`` on the base's
 
 The revision meets the throughput goals on its own bench. ``make bench-fade`` printed for the
 workload run ``result_latency_cycles`` 122, ``spectra_per_row`` 2 and ``lost_counts`` 0, the same
@@ -363,8 +371,27 @@ This bench ran in the ``tile-eco`` sign-off of run eco-1:
    * - coverage
      - lines 100% (155 of 155), branches 97.9% (46 of 47)
 
-``decay_zero`` and ``fade_out`` are not among the sign-off bench's runs, so they have run on the
-patched RTL alone. The revision's top bench (``top-eco``) has not run.
+``decay_zero`` and ``fade_out`` are not among the sign-off bench's runs, so
+``make bench-fade-gates`` runs them at gate level. Every ``obw_tile`` is a routed netlist, the
+rest of the design is the patched RTL, and the cells are modelled by
+scripts/signoff_cell_models.py. Each run starts from three random states (Verilator seeds 1, 2
+and 3) and from all ones. Verilator gives every word of an unpacked array the same value at a
+random start, so tests/macro_words.sv draws each word of the memory macros again. The register
+arrays of the top's RTL (the results FIFO, the strip stages, ``tile_hold``) still start with one
+value repeated across each array. On the build of clean-7, with the revision's ECO netlist and
+its expected outputs, all twelve runs passed. With the base's routed netlist against the same
+outputs, ``decay`` and ``fade_out`` failed on ``rdo_tdata`` from every start, first at cycles
+63,006 and 21,156 as on the RTL. ``decay_zero`` stays out of that pair, since its outputs are
+the same in both revisions. The target took 166 s with four threads, about 100 s of it in the
+two Verilator builds.
+
+The script was seen to fail in gate mode on a missing or empty netlist argument, a netlist cut
+short, a run limit of 1 s, ``decay_zero`` named as a failing pair, and either netlist claimed as
+the other revision.
+
+The revision's top bench runs in the whole ``top-eco`` sign-off of ``make signoff`` (clean-5 to
+clean-7). Its twelve runs pass on the RTL and at gate level with the revision's expected
+outputs on ``workload``, ``decay``, ``passes`` and ``lanes``.
 
 The script was seen to fail on bad input: a mixed pair on a case whose outputs are the same in
 both revisions (``revision_bench.sh fade base fail framing``), a case that does not exist, a pair

@@ -26,7 +26,7 @@ ECO_PATCH := eco/fade_to_zero.patch
 ECO_SOURCE := $(BUILD)/eco-src
 ECO_FOLDERS = $(shell sed -n 's|^+++ b/\([^/]*\)/.*|\1|p' $(ECO_PATCH) | sort -u)
 
-.PHONY: eco-source bench-base bench-fade bench-fade-pair
+.PHONY: eco-source bench-base bench-fade bench-fade-pair bench-fade-gates
 
 eco-source: $(ECO_SOURCE)/.applied
 
@@ -48,3 +48,13 @@ bench-fade: eco-source
 bench-fade-pair: eco-source
 	BUILD=$(BUILD) bash scripts/revision_bench.sh base fade fail decay passes fade_out
 	BUILD=$(BUILD) bash scripts/revision_bench.sh fade base fail decay passes fade_out
+
+# Every tile as a routed netlist in the patched RTL. The base's netlist must fail on the runs
+# whose outputs differ between the revisions, and both halves run before the target fails.
+bench-fade-gates: eco-source
+	@status=0; \
+	BUILD=$(BUILD) bash scripts/revision_bench.sh --netlist $(BUILD)/eco/tile/final.v fade fade pass \
+		decay decay_zero fade_out || status=1; \
+	BUILD=$(BUILD) bash scripts/revision_bench.sh --netlist $(BUILD)/tile/final.v base fade fail \
+		decay fade_out || status=1; \
+	exit $$status
