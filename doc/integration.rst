@@ -38,15 +38,18 @@ Power
 
 - The block's supply pins are M7 straps of VDD and VSS, a pair every 5.4 um. M8 and M9 belong to
   the chip.
-- The block draws about 440 mA per rail at TT over 462 x 207 um, about 4.6 W/mm2 at 0.7 V. The
-  chip must therefore run a dense M8 mesh over it: an M8 strap of each net every 10.8 um, crossing
-  every M7 strap of that net with a via. signoff/top.toml lists these crossings as the top's feed
+- The block draws 96.5 mW at TT in the base and 96.7 mW in the fade-to-zero revision, about
+  138 mA per rail at 0.7 V, or 1.0 W/mm2 over its 462 x 207 um box (run record sram-power-1).
+  Each tile draws 18.6 mW, the searcher 13.4 mW and the top's own cells 8.7 mW.
+- The chip runs an M8 mesh over the block: an M8 strap of each net every 10.8 um, crossing every
+  M7 strap of that net with a via. signoff/top.toml lists these crossings as the top's feed
   points (written by flow/power_sources.py from the top's M7 straps).
 - The static drop budget is 3% per rail, of which 2% is taken inside the top and 1% inside each
-  partition. With the feeds above, the top's own drop check reads about 1% per rail with the
-  blocks' signed-off power (closure-2). With M8 every 21.6 um it read about 1.7%, and with the
-  45 um pitch assumed earlier about 8% on the sparser grid of signoff-4 (own-ir-2), so the
-  10.8 um mesh is a requirement on the chip, not a margin.
+  partition. With the feeds above, the top's own drop check reads 0.36% (VDD) and 0.44% (VSS). With M8
+  every 21.6 um it reads 0.37% and 0.45%, and every 43.2 um 0.86% and 0.84% (sram-power-1), so
+  a chip mesh of up to 43.2 um keeps the top within its share at this power. The 10.8 um mesh
+  was set when the SRAM macros were counted twice (about 450 mA per rail), and it is the pitch
+  that the block is signed off with.
 
 Views
 -----
@@ -78,8 +81,10 @@ hand-off (below).
 Figures in these notes that rest on the SRAM macros are estimates. The kit's SRAM models carry a
 typical corner only, which the block's sign-off derates by 10% at SS and FF, and the SRAM power
 is the plan's 1.5 mW for each 1R1W macro and 1.0 mW for each single-port macro, not a
-characterised figure. This holds for the supply current and drop above (the macros draw 306 mW of
-the block's 315 mW at TT in closure-3) and for the macro arcs inside the Liberty views.
+characterised figure. This holds for the supply current and drop above (the macros draw 62 mW of
+the block's 96.5 mW at TT in sram-power-1) and for the macro arcs inside the Liberty views.
+Release 1.1's figures (315 mW, about 450 mA per rail) counted each macro a second time with the
+kit model's own power.
 
 The fade-to-zero revision changes only the inside of the tile. Its tile is the routed base tile
 with the ECO, its searcher is the base searcher, and its top is the base top's database streamed

@@ -265,6 +265,71 @@ Top
   limit.
 - Signals use M1 to M7.
 
+Compact top outline
+~~~~~~~~~~~~~~~~~~~
+
+The released top is an L of 77,318 um2 in a bounding box of 462.1 x 207.4 um (95,828 um2),
+measured by ``make signoff-outline`` on clean-7's database. The partitions take 39,013 um2 of it,
+and the top's own 35,432 um2 of core outside them hold 2,375 um2 of cells (6.7%). The region east
+of the searcher (x 292 to 462 um, y 104 to 207 um) holds only the readout, results and control
+logic, 1,210 um2 of cells, and the clock branches to them. We derive the least outline that keeps
+everything else as released.
+
+What the outline must hold:
+
+- The tile row as released: the four tiles, the strip and the input stage south of them, the FFT
+  pins on the west edge and the trace channel north of them, 462.1 x 103.7 um (47,914 um2). Its
+  width is set by the tiles and the 10.2 um channels between them, its height by the 16 um
+  strip, the tile and the 12 um trace channel.
+- The searcher as released (109.0 x 91.5 um with a 2 um halo), above the trace channel.
+- The readout, results and control logic with its repair and clock buffers. At the placement
+  density of 0.5 that the top's repair and tree were built with, 1,210 um2 of cells need about
+  2,600 um2, a column 26 um wide beside the searcher over the 99 um of usable height.
+- The control port's 110 pins on the north edge, and the 209 readout, results and scan pins on
+  an east edge. The released pins span 276 um and 119 um.
+- Channels of at most 12 um between partitions, the M7 supply straps every 5.4 um over the whole
+  outline, and the chip's M8 feed points every 10.8 um.
+
+The upper band therefore needs 2 + 109.0 + 2 + 26 + 2.2 + 2.2 = 143.3 um of width (halos, the
+searcher, the logic column and the core margins) over its 103.7 um of height, 14,857 um2. With
+the tile row that gives 62,771 um2, 81.2% of release 1.1's outline, whatever the arrangement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - arrangement
+     - outline
+     - bounding box
+     - nets and clock
+   * - released: searcher above tiles 1 and 2, logic in the north-east
+     - 77,318 um2, one notch
+     - 462.1 x 207.4 um
+     - trace lanes up to 270 um, readout pins beside their logic
+   * - A: the searcher kept, the die stepped in east of the logic column
+     - 62,771 um2, two notches
+     - 462.1 x 207.4 um
+     - trace lanes and clock trunk as released; the readout and results pins move to the
+       east-facing notch edge at x 322 um, or crowd onto the tile row's 104 um east edge
+   * - B: the searcher at the east end, above tile 3, with the logic column east of it
+     - 62,771 um2, one notch
+     - 462.1 x 207.4 um
+     - trace lanes from tile 0 up to about 420 um; the logic sits next to its east pins and the
+       control pins; the trunk to the searcher is about 140 um longer than released
+
+We choose B. Both give the same area, and B keeps a single notch, which a chip floorplan uses
+best, with every output pin on the die's own east edge. Its cost is the trace lanes of tiles 0
+to 2, which run east along the trace channel to the searcher. A 420 um lane at SS needs about
+seven repeaters at the released 60 um step, about 200 ps, against roughly 0.7 ns left between a
+tile's output register and the searcher's input register. The released trace lanes already
+carry repeaters for slew, so the plan of the lanes stays, with more stages. The clock pin moves
+east with the searcher so that the trunk stays balanced against the partitions' insertion
+delays. The target is at most 65,700 um2 by the project's own measure (``make signoff-outline``),
+and B's figure leaves 2,900 um2 of room.
+
+B is not built yet. It stays behind a make variable until it passes every check that release 1.2
+passes, and the released outline stays buildable from its release commit.
+
 Clocking
 --------
 
@@ -499,12 +564,24 @@ Power
 - The static drop limit of 3% per rail is shared out as 1.0% inside each partition and 2.0% in the
   top, since the drops add. The top's drop is judged with feed points where the chip's M8 straps
   would cross our M7 straps, at the pitch given in the integration notes (10.8 um for each net).
-- A tile draws about 97 mA per rail through its M6 pins, and the whole top about 440 mA over
-  0.096 mm2. With M7 pairs every 10.8 um the pins ran up to 10.5 um past their last via, and no
-  M8 pitch brought the top under 2.0% (own-ir-2). Pairs every 5.4 um bound that overhang, and with
-  M8 every 10.8 um the drop is about 1% (closure-2). M7 carries almost no signal wire at the top
-  (49 um in closure-1), so the denser straps cost no routing.
-- SRAM power is taken as 1.5 mW per 1R1W macro and 1.0 mW per single-port macro.
+- SRAM power is taken as 1.5 mW per 1R1W macro and 1.0 mW per single-port macro, the whole of
+  a macro's power. The sign-off runs time the macros with a copy of the kit's Liberty that has
+  no power of its own, since the kit's models would add 5.4 mW to each register file and 2.8 mW
+  to each SRAM (run record sram-power-1).
+- At TT a tile draws 18.6 mW, 13.5 mW of it in its nine register files, and the searcher 13.4 mW,
+  8.0 mW of it in its eight SRAMs. With 8.7 mW in the top's own cells, the whole top draws
+  96.5 mW, or 138 mA per rail at 0.7 V, over 0.096 mm2 (sram-power-1). A tile's pins carry
+  26.6 mA and the searcher's 19.1 mA. The macros' 62 mW rest on the figures above rather than on
+  characterised models, so every power and drop figure is an estimate.
+- The grid was sized when the macros were still counted twice, at about 450 mA per rail. With
+  M7 pairs every 10.8 um the pins ran up to 10.5 um past their last via, and no M8 pitch brought
+  the top under 2.0% (own-ir-2). Pairs every 5.4 um bound that overhang, and with M8 every
+  10.8 um the drop was about 1% (closure-2). M7 carries almost no signal wire at the top (49 um
+  in closure-1), so the denser straps cost no routing.
+- At the corrected power the same grid reads 0.36% (VDD) and 0.44% (VSS) with M8 every 10.8 um, and 0.37% and 0.45%
+  with M8 every 21.6 um, against the 2.0% share (sram-power-1). The worst node is now on the top's own M1 rails in the
+  strip, not at a partition's pins. The grid is kept as it is, so it holds the top's share with
+  a margin of about 4.5 times.
 
 State machines
 --------------

@@ -35,3 +35,4 @@ clean-6,0a9e8af,all,make signoff (both revisions),37.1,0.0,4.9,0,0,91446,,tile s
 clean-7,8c2ed89,all,make signoff (both revisions; new machine),37.1,0.0,4.9,0,0,91446,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF OPEN (mutants; IR tool row 2.7061%; record); every figure as clean-6; own scripts pass both revisions; 2 h 53 min; handoff sums in runs/clean-7-handoff.sha256
 mutants-2b,8c2ed89,top,formal search (make survivors --only 107,90 --seconds 7200),,,,,,,,107 and 90 undecided again after 7200 s
 release-2,8c2ed89,all,sign-off --release,,,,,,,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF FAIL on mutants ir record only (their pending rows)
+sram-power-1,072864c,all,sign-off at the requirements' SRAM power on clean-7's databases,37.1,0.0,4.9,0,0,91446,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF OPEN (mutants; record); top IR 0.7457% by the command and 0.36%/0.44% by the own check; tile 18.63 mW; searcher 13.35 mW; top 96.53 mW at TT
