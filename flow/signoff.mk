@@ -22,7 +22,7 @@ CLOCK_SKEW := $(foreach corner,SS FF,signoff-clock-skew-$(corner))
 OWN_NETLISTS := $(OWN)/tile.v $(OWN)/searcher.v $(OWN)/top.v
 FLAT := NETLISTS=$(OWN) PARASITICS=$(PARASITICS)
 
-.PHONY: signoff-scripts signoff-scan-shift signoff-four-state signoff-utilization $(foreach check,$(SIGNOFF_SCRIPTS),signoff-$(check)) $(FLAT_TIMING) $(CLOCK_SKEW)
+.PHONY: signoff-outline signoff-scripts signoff-scan-shift signoff-four-state signoff-utilization $(foreach check,$(SIGNOFF_SCRIPTS),signoff-$(check)) $(FLAT_TIMING) $(CLOCK_SKEW)
 
 # Every script runs, and the target fails at the end if one of them failed.
 signoff-scripts:
@@ -118,6 +118,13 @@ signoff-top-ir:
 	@mkdir -p $(OWN)
 	$(OPENROAD) -python -exit -threads $(THREADS) scripts/signoff_top_ir.py --build $(BUILD) \
 		--limit $(TOP_IR_LIMIT) --out $(OWN)/top_ir
+
+# TOP OUTLINE
+# The command counts the die's bounding box, so the top's polygon and its own utilization are
+# measured here. OUTLINE_LIMIT (um2) makes it a check.
+signoff-outline:
+	$(OPENROAD) -python -exit scripts/signoff_outline.py $(BUILD)/top/$(STAGE).odb \
+		$(if $(OUTLINE_LIMIT),--limit $(OUTLINE_LIMIT))
 
 # SCAN SHIFT
 # A pattern through every chain of every level, on the final netlists once they stand.

@@ -41,6 +41,7 @@ tile_flow() {
   run constraints-tile-fails expect_failure env SDC_DIR=tests/cases/bad_constraints BUILD="$BUILD" flow/check_constraints.sh tile
   run floorplan-tile env LEVEL=tile openroad -python -exit scripts/check_floorplan.py "$BUILD/tile/4_place.odb"
   run floorplan-tile-fails make check-floorplan-fails
+  run outline-fails expect_failure openroad -python -exit scripts/signoff_outline.py "$BUILD/tile/4_place.odb" --limit 1000
   run scan-shift-tile make scan-shift LEVEL=tile
   rm -rf "$BUILD/signoff/tile-early"
   run early-tile signoff run signoff/tile.toml --early "$BUILD/tile/4_place.odb" -j 2 --out "$BUILD/signoff/tile-early"
