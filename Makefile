@@ -87,6 +87,15 @@ $(BUILD)/%/hash/views.md5: $(BUILD)/%/final.gds flow/%.cfg.tcl flow/setup.tcl fl
 	@mkdir -p $(@D)
 	@$(HASH) $@ $(filter-out FORCE,$^)
 
+# The top's outline: released, or compact (the plan's Compact top outline).
+TOP_OUTLINE ?= released
+export TOP_OUTLINE
+$(BUILD)/top/outline.txt: FORCE
+	@case "$(TOP_OUTLINE)" in released|compact) ;; *) echo "TOP_OUTLINE must be released or compact"; exit 1;; esac
+	@mkdir -p $(@D)
+	@echo "$(TOP_OUTLINE)" | cmp -s - $@ || echo "$(TOP_OUTLINE)" > $@
+$(BUILD)/top/hash/floorplan.md5: $(BUILD)/top/outline.txt
+
 # The top reads its blocks as abstracts.
 TOP_VIEWS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/views/obw_$(block).lef \
 	$(foreach corner,$(CORNERS),$(BUILD)/$(block)/views/obw_$(block)_$(corner).lib))

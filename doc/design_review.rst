@@ -550,3 +550,81 @@ that no testbench run can catch the mutant. Numbers are those of mutants.csv.
      - The stale sample reaches tile 3 under an empty slot after a reset.
      - undecided in 2,400 s, and again in 7,200 s
      - slot fields, on tile 0's field, every run
+
+Compact top outline
+-------------------
+
+The compact top outline of the plan (Floorplans, Compact top outline) had the same review: a
+reviewer given only the requirements and the plan worked the longest nets at SS, the clock
+branches at SS and FF, the drop at the farthest partition pin, the scan chains over the new
+distances and the derivation itself. The first figures of the derivation came from the released
+layout; outline-1 then placed arrangement B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Each side of a partition boundary is signed off with 600 ps of external delay, so a
+       partition may use 370 ps and a lane between two partitions leaves the top 230 ps for
+       wire and the spread of the partitions' clock arrivals. B's lane from tile 0 to the
+       searcher exceeds that at the released branches' rate of 0.63 to 0.71 ps/um.
+     - medium
+     - Open: the trace ports get budgets of their own (for example 800 ps of external delay on
+       the tiles' trace outputs and the searcher's trace inputs), with the released partitions
+       signed off again against them, or the top takes arrangement A, which keeps the lanes.
+     - not yet covered; outline-1 measured the lane at 304 um with 414 ps of slack on the
+       partitions' views at placement
+   * - O2
+     - The plan moved the clk pin east with the searcher, which lengthens tile 0's branch and
+       the strip's west end by 73 to 104 ps and raises every pad target.
+     - medium
+     - The clk pin stays at the middle of the south edge, and the searcher's branch grows
+       instead (about 400 ps at SS before pads, inside the released range).
+     - not yet covered; outline-1 placed with the released pin, and no tree was built
+   * - O3
+     - The area figures did not add up (upper band 143.3 against 143.4 um, tile row 47,914
+       against 47,920 um2).
+     - low
+     - The plan gives the widths from the grids and the measured outline, 62,806 um2.
+     - outline-1 (``make signoff-outline`` on the placed database)
+   * - O4
+     - The tile row's make-up did not reproduce its size: about 27 um of width or 5.5 um of
+       height were not named.
+     - low
+     - The plan lists the row's margins, input stage, tiles, channels, strip and trace channel
+       from the placed layout.
+     - outline-1 floorplan log
+   * - O5
+     - Counting the searcher's halo outside the trace channel put 14 um between tile 3 and the
+       searcher, over the 12 um limit.
+     - low
+     - The halo lies inside the 11.61 um trace channel, as released.
+     - outline-1 floorplan (searcher at y 101.52, tiles' top at 89.91)
+   * - O6
+     - The plan gave no span, layer or route for the 110 control pins on B's 143.6 um north
+       edge.
+     - low
+     - M5 over the whole north edge, and the 12.3 um north of the searcher's halo carries
+       the nets to the logic column.
+     - outline-1 placed the pins; routing not yet covered
+   * - O7
+     - The released lanes were given as 220 um in one place and 270 um in another, and B's as
+       420 um, outside the slew-repair bullet.
+     - low
+     - Measured figures: 189 um released and 304 um in B, both at placement.
+     - outline-1 and clean-7 at placement
+
+Cases that showed no fault: the readout data from tiles 0 to 2 to the logic column, the
+strip-to-tile nets, the control pins to their registers, the readout and results outputs, hold
+at FF on the long lanes, the clock-gating checks of the searcher's and the column's gates, the
+drop at the farthest partition pin (at most 5.4 um to an M7 via and 5.4 um to an M8 feed), the
+scan chains (links of at most about 650 um against the 10 ns shift period), the column's density
+(47%), the east pins and the reset's reach. The reviewer could not work the sweep decision from
+the readout FIFO to the sequencer, the ``rdo_tready`` path or the trace channel's track demand,
+since the plan does not place or size them.

@@ -277,22 +277,24 @@ everything else as released.
 
 What the outline must hold:
 
-- The tile row as released: the four tiles, the strip and the input stage south of them, the FFT
-  pins on the west edge and the trace channel north of them, 462.1 x 103.7 um (47,914 um2). Its
-  width is set by the tiles and the 10.2 um channels between them, its height by the 16 um
-  strip, the tile and the 12 um trace channel.
-- The searcher as released (109.0 x 91.5 um with a 2 um halo), above the trace channel.
+- The tile row as released, 462.132 x 103.680 um (47,914 um2). From the west, it holds the core
+  margin (2.16 um), the input stage beside the FFT pins (19.9 um), four tiles of 99.954 um with
+  channels of 10.2 um, the east margin (8.0 um) and the core margin. From the south, it holds
+  the core margin, the strip (15.1 um), the tiles (72.63 um), the trace channel (11.61 um, with
+  the searcher's south halo inside it) and 2.16 um to the searcher's edge.
+- The searcher as released, 108.972 x 91.530 um with a 2 um halo, above the trace channel.
 - The readout, results and control logic with its repair and clock buffers. At the placement
   density of 0.5 that the top's repair and tree were built with, 1,210 um2 of cells need about
-  2,600 um2, a column 26 um wide beside the searcher over the 99 um of usable height.
+  2,420 um2, a column 26 um wide beside the searcher over the 99 um of usable height (47%).
 - The control port's 110 pins on the north edge, and the 209 readout, results and scan pins on
   an east edge. The released pins span 276 um and 119 um.
 - Channels of at most 12 um between partitions, the M7 supply straps every 5.4 um over the whole
   outline, and the chip's M8 feed points every 10.8 um.
 
-The upper band therefore needs 2 + 109.0 + 2 + 26 + 2.2 + 2.2 = 143.3 um of width (halos, the
-searcher, the logic column and the core margins) over its 103.7 um of height, 14,857 um2. With
-the tile row that gives 62,771 um2, 81.2% of release 1.1's outline, whatever the arrangement.
+The upper band therefore needs the searcher, its halos, the logic column and the core margins,
+which with the searcher and the step on the block and site grids come to 143.64 um of width over
+its 103.68 um of height, 14,893 um2. With the tile row that gives 62,806 um2, 81.2% of release
+1.1's outline, whatever the arrangement (outline-1 measured this on a placed database).
 
 .. list-table::
    :header-rows: 1
@@ -305,30 +307,37 @@ the tile row that gives 62,771 um2, 81.2% of release 1.1's outline, whatever the
    * - released: searcher above tiles 1 and 2, logic in the north-east
      - 77,318 um2, one notch
      - 462.1 x 207.4 um
-     - trace lanes up to 270 um, readout pins beside their logic
+     - trace lanes up to 189 um (tile 3, clean-7 at placement), readout pins beside their logic
    * - A: the searcher kept, the die stepped in east of the logic column
-     - 62,771 um2, two notches
+     - 62,806 um2, two notches
      - 462.1 x 207.4 um
      - trace lanes and clock trunk as released; the readout and results pins move to the
        east-facing notch edge at x 322 um, or crowd onto the tile row's 104 um east edge
-   * - B: the searcher at the east end, above tile 3, with the logic column east of it
-     - 62,771 um2, one notch
+   * - B: the searcher above tile 3, with the logic column east of it
+     - 62,806 um2, one notch
      - 462.1 x 207.4 um
-     - trace lanes from tile 0 up to about 420 um; the logic sits next to its east pins and the
-       control pins; the trunk to the searcher is about 140 um longer than released
+     - trace lanes from tile 0 up to 304 um (outline-1 at placement); the logic sits next to
+       its east pins and the control pins; the searcher's clock branch is about 140 um longer
 
-We choose B. Both give the same area, and B keeps a single notch, which a chip floorplan uses
-best, with every output pin on the die's own east edge. Its cost is the trace lanes of tiles 0
-to 2, which run east along the trace channel to the searcher. A 420 um lane at SS needs about
-seven repeaters at the released 60 um step, about 200 ps, against roughly 0.7 ns left between a
-tile's output register and the searcher's input register. The released trace lanes already
-carry repeaters for slew, so the plan of the lanes stays, with more stages. The clock pin moves
-east with the searcher so that the trunk stays balanced against the partitions' insertion
-delays. The target is at most 65,700 um2 by the project's own measure (``make signoff-outline``),
-and B's figure leaves 2,900 um2 of room.
+B keeps a single notch, which a chip floorplan uses best, with every output pin on the die's own
+east edge, and we take it. Its cost is the trace lanes of tiles 0 and 1, which run east along
+the trace channel to the searcher. On the partitions' views the longest lane has 414 ps of setup
+slack at placement (outline-1), but the partitions' port budgets (600 ps of external delay on
+each side of a boundary) leave the top only 230 ps for wire and skew between two partitions,
+and a 304 um lane takes 150 to 215 ps of wire at the rates of the released trunk and branches,
+with up to 40 ps of clock spread on top (design review, Compact top outline, O1).
+Either the trace ports get budgets of their own, signed off again on the released partitions,
+or the top takes arrangement A. That choice is open.
 
-B is not built yet. It stays behind a make variable until it passes every check that release 1.2
-passes, and the released outline stays buildable from its release commit.
+The clk pin stays at the middle of the south edge (x 231 um), so that the trunk to tile 0 and
+the strip's west end stays as released, and the searcher's branch grows instead. The 110
+control pins take the north edge's 143.6 um on M5, and those above the searcher reach the logic
+column through the 12.3 um between the searcher's halo and the die edge. The target is at most
+65,700 um2 by the project's own measure (``make signoff-outline``), and B leaves 2,894 um2 of
+room.
+
+B is built only through placement (outline-1). It stays behind ``TOP_OUTLINE=compact`` until it
+passes every check that release 1.2 passes, and the released outline stays the default.
 
 Clocking
 --------

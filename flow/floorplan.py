@@ -111,14 +111,18 @@ def plan_searcher(x_min, y_min, x_max, y_max):
 
 
 def plan_top(x_min, y_min, x_max, y_max):
-    # tiles in one row over the south strip, the searcher above the middle two
+    # tiles in one row over the south strip, the searcher above the middle two or over tile 3
     tile_y = snap(y_min + strip_height, macro_pitch_y, y_min)
     plan = []
     for index, tile in enumerate(tiles):
         x = x_min + west_margin + index * (tile_width + tile_channel)
         plan.append((tile, snap(x, block_pitch_x, x_min), tile_y, "R0"))
-    middle = (plan[1][1] + tile_width + plan[2][1]) / 2
-    searcher_x = snap(middle - searcher_width / 2, block_pitch_x, x_min)
+    if level.value("top_outline") == "compact":
+        east = x_max - level.number("logic_column") - halo - searcher_width
+        searcher_x = snap_down(east, block_pitch_x, x_min)
+    else:
+        middle = (plan[1][1] + tile_width + plan[2][1]) / 2
+        searcher_x = snap(middle - searcher_width / 2, block_pitch_x, x_min)
     searcher_y = snap(tile_y + tile_height + trace_channel, macro_pitch_y, y_min)
     plan.append((searchers[0], searcher_x, searcher_y, "R0"))
     return plan

@@ -13,6 +13,10 @@ set east_margin 8.0
 set strip_height 16.0
 set trace_channel 12.0
 set north_margin 10.0
+# TOP_OUTLINE=compact stands the searcher above tile 3, with the readout, results and control
+# logic in a column east of it, and steps the die in west of the searcher.
+set top_outline [expr {[info exists ::env(TOP_OUTLINE)] ? $::env(TOP_OUTLINE) : "released"}]
+set logic_column 26.0
 
 # PINS
 set pin_sides {
