@@ -67,12 +67,27 @@ placement's estimated wires and ideal clocks, the worst lane of each tile reads:
 
 Tile 0's lane runs through two BUFx3 repeaters, 230 ps of wire and buffers after the view's
 194.7 ps clock-to-output. The views leave far more than the partitions' port budgets, which allow
-the top 230 ps for wire and skew between two partitions (finding R1 of the review of this
+the top 230 ps for wire and skew between two partitions (finding O1 of the review of this
 outline, doc/design_review.rst).
+
+Clock tree
+----------
+
+flow/cts.tcl then stopped in the top's own tree script::
+
+  region core 13 (5 1 half): 81 registers at 340.1 95.5
+  Error: cts.tcl, 226 no channel reaches 390.203 195.636
+
+The root of a region of the control port's registers north of the searcher fell 0.6 um inside
+the band that the trunk planner keeps clear around each partition (halo plus 1 um), so no leg
+along its row could reach it. The released outline has no registers over a partition's north
+edge. The trunk planner must place such a root outside that band, or route the last leg down
+the logic column, before B can be judged at global route.
 
 Not done
 --------
 
 The column east of the searcher placed densely and spilled into the trace channel above tile 3
-(reports/4_place.png of the trial). Global routing, the clock tree, routing and sign-off have not
-run on this outline, and the plan's findings R1 to R7 are open.
+(doc/images/top_compact_placed.png). The clock tree stopped as above, so global routing,
+routing and sign-off have not run on this outline, and the review's findings O1 and O2 are
+open.
