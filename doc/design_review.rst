@@ -586,7 +586,9 @@ layout; outline-1 then placed arrangement B.
      - medium
      - The clk pin stays at the middle of the south edge, and the searcher's branch grows
        instead (about 400 ps at SS before pads, inside the released range).
-     - not yet covered; outline-1 placed with the released pin, and no tree was built
+     - not yet covered; in outline-1, with the released pin, the searcher's branch was the
+       latest at 443.9 ps before pads (tile 0 at 363.9 ps), and setup missed by 62.6 ps at
+       global route
    * - O3
      - The area figures did not add up (upper band 143.3 against 143.4 um, tile row 47,914
        against 47,920 um2).

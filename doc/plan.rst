@@ -336,8 +336,11 @@ column through the 12.3 um between the searcher's halo and the die edge. The tar
 65,700 um2 by the project's own measure (``make signoff-outline``), and B leaves 2,894 um2 of
 room.
 
-B is built only through placement (outline-1). It stays behind ``TOP_OUTLINE=compact`` until it
-passes every check that release 1.2 passes, and the released outline stays the default.
+B has been built through global route (outline-1), where it missed setup by 62.6 ps and hold by
+52.5 ps, against +20.1 ps and +9.5 ps released. The searcher's branch came out 129 ps longer than
+released and set every pad target, and the gate-enable registers were placed in the logic column,
+far from the FFT pins that drive them. It stays behind ``TOP_OUTLINE=compact`` until it passes
+every check that release 1.2 passes, and the released outline stays the default.
 
 Clocking
 --------

@@ -70,24 +70,77 @@ Tile 0's lane runs through two BUFx3 repeaters, 230 ps of wire and buffers after
 the top 230 ps for wire and skew between two partitions (finding O1 of the review of this
 outline, doc/design_review.rst).
 
-Clock tree
-----------
+Clock tree and global route
+---------------------------
 
-flow/cts.tcl then stopped in the top's own tree script::
+flow/cts.tcl first stopped in the top's own tree script::
 
   region core 13 (5 1 half): 81 registers at 340.1 95.5
   Error: cts.tcl, 226 no channel reaches 390.203 195.636
 
-The root of a region of the control port's registers north of the searcher fell 0.6 um inside
+The root of a region of the control port's registers north of the searcher stood 0.6 um inside
 the band that the trunk planner keeps clear around each partition (halo plus 1 um), so no leg
 along its row could reach it. The released outline has no registers over a partition's north
-edge. The trunk planner must place such a root outside that band, or route the last leg down
-the logic column, before B can be judged at global route.
+edge. In the trial's copy of flow/top_clock.tcl the legs were then tested against the halos
+alone, while new buffers still keep the wider band; that change is not committed. The tree then
+built, and the global route ran with the stage's repair (flow/route.tcl up to the detailed
+route, outside make).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - released (clean-7)
+     - arrangement B
+   * - clock tree
+     - latest group before pads, SS
+     - 379.2 ps (results)
+     - 443.9 ps (the searcher)
+   * - clock tree
+     - the searcher's branch before pads, SS
+     - 315.3 ps
+     - 443.9 ps
+   * - clock tree
+     - clock latency, SS and FF
+     - 392.0 and 253.5 ps
+     - 448.9 and 286.3 ps
+   * - clock tree
+     - setup at SS, hold at FF
+     - +19.7 ps, +10.1 ps
+     - +20.7 ps, +10.1 ps
+   * - global route
+     - overflow, track use
+     - 0, 6.89%
+     - 0, 10.67%
+   * - global route
+     - setup at SS, hold at FF, after repair
+     - +20.1 ps, +9.5 ps
+     - -62.6 ps, -52.5 ps
+   * - global route
+     - clock latency, SS
+     - 409.1 ps
+     - 474.6 ps
+
+The searcher's branch now runs east along the spine and up the channel beside tile 3, 129 ps
+longer than released, and every other group is padded up to it. The worst setup path then runs
+from ``fft_tvalid`` on the west edge to ``u_gates.strip_enable_reg``, which the placer put in
+the logic column at the east end: four BUFx12f across the die, with the port's delay counted
+from the registers' mean clock arrival of 534 ps and the register clocked at 430 ps::
+
+  534.3  534.3   clock network delay (propagated)
+  450.0  984.3 ^ input external delay
+                1421.6   data arrival time
+                1359.0   data required time
+                 -62.6   slack (VIOLATED)
+
+So B needs its clock pin or trunk moved to even out the searcher's branch against tile 0's
+(363.9 ps), as finding O2 weighs, and the gate enables kept near the input stage, before it can
+route. Routing is left for the next attempt.
 
 Not done
 --------
 
 The column east of the searcher placed densely and spilled into the trace channel above tile 3
-(doc/images/top_compact_placed.png). The clock tree stopped as above, so global routing,
-routing and sign-off have not run on this outline, and the review's findings O1 and O2 are
-open.
+(doc/images/top_compact_placed.png). Detailed routing and sign-off have not run on this
+outline, and the review's findings O1 and O2 are open.
