@@ -576,8 +576,9 @@ layout; outline-1 then placed arrangement B.
        searcher exceeds that at the released branches' rate of 0.63 to 0.71 ps/um.
      - medium
      - Open: the trace ports get budgets of their own (for example 800 ps of external delay on
-       the tiles' trace outputs and the searcher's trace inputs), with the released partitions
-       signed off again against them, or the top takes arrangement A, which keeps the lanes.
+       the tiles' trace outputs and the searcher's trace inputs), in a sign-off constraint file
+       that the partitions' flows do not read, so that the released layouts stay and are signed
+       off again against it; or the top takes arrangement A, which keeps the lanes.
      - not yet covered; outline-1 measured the lane at 304 um with 414 ps of slack on the
        partitions' views at placement
    * - O2

@@ -27,6 +27,11 @@ set pin_sides {
 }
 set pin_layers {west M4 north M5 east M4 south M5}
 set pin_positions {clk {south 0.5} ctrl_clk {north 0.4}}
+if {$top_outline eq "compact"} {
+  # The clock pin stands east of the middle, so that the moved searcher's branch and tile 0's
+  # come out alike.
+  set pin_positions {clk {south 0.65} ctrl_clk {north 0.4}}
+}
 set pin_spans {east {0.4 1.0}}
 # A partition's own scan ports stand at its pins, so that no chain end crosses the die.
 set partition_pin_ports {scan_in* scan_out*}
@@ -56,6 +61,7 @@ set clock_branch_buffer BUFx24_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_region_buffer BUFx12_ASAP7_75t_L
 set trunk_step 60               ;# um between trunk repeaters
+set trunk_clearance [expr {$top_outline eq "compact" ? 0 : 1}]   ;# um beyond a halo that a trunk leg keeps
 set region_size 60              ;# um
 set region_minimum 24           ;# registers
 set region_maximum 150          ;# registers

@@ -38,12 +38,17 @@ proc centre {pins} {
 # Trunk buffers cannot stand over a partition or in the notch of the core, so each planned point
 # moves to the nearest row site outside the partitions' halos.
 set partition_boxes {}
+set partition_legs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     lappend partition_boxes [list \
       [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo - 1}] [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo - 1}] \
       [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo + 1}] [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo + 1}]]
+    set margin [expr {$macro_halo + $trunk_clearance}]
+    lappend partition_legs [list \
+      [expr {[ord::dbu_to_microns [$box xMin]] - $margin}] [expr {[ord::dbu_to_microns [$box yMin]] - $margin}] \
+      [expr {[ord::dbu_to_microns [$box xMax]] + $margin}] [expr {[ord::dbu_to_microns [$box yMax]] + $margin}]]
   }
 }
 set row_boxes {}
@@ -105,9 +110,11 @@ foreach box $tile_boxes {
 }
 lappend channels [expr {($left + [ord::dbu_to_microns [$core_box xMax]]) / 2}]
 
+# In the compact outline a region root can stand just north of the searcher, inside the band that
+# new buffers keep clear, so its legs are tested against the halo alone.
 proc crosses_partition {x0 x1 y} {
-  global partition_boxes
-  foreach box $partition_boxes {
+  global partition_legs
+  foreach box $partition_legs {
     lassign $box bx0 by0 bx1 by1
     if {$y > $by0 && $y < $by1 && max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1} {
       return 1
