@@ -585,11 +585,11 @@ layout; outline-1 then placed arrangement B.
      - The plan moved the clk pin east with the searcher, which lengthens tile 0's branch and
        the strip's west end by 73 to 104 ps and raises every pad target.
      - medium
-     - The clk pin stays at the middle of the south edge, and the searcher's branch grows
-       instead (about 400 ps at SS before pads, inside the released range).
-     - not yet covered; in outline-1, with the released pin, the searcher's branch was the
-       latest at 443.9 ps before pads (tile 0 at 363.9 ps), and setup missed by 62.6 ps at
-       global route
+     - Kept at the middle, the pin left the searcher's branch 80 ps later than tile 0's and
+       set every pad target (outline-1). The pin now stands at 0.65 of the south edge, where
+       the two branches come out alike.
+     - outline-2: 404.0 ps (searcher) and 405.2 ps (tile 0) at SS before pads, clock latency
+       425.1 ps against 392.0 ps released; the routed tree is not yet covered
    * - O3
      - The area figures did not add up (upper band 143.3 against 143.4 um, tile row 47,914
        against 47,920 um2).

@@ -329,18 +329,19 @@ with up to 40 ps of clock spread on top (design review, Compact top outline, O1)
 Either the trace ports get budgets of their own, signed off again on the released partitions,
 or the top takes arrangement A. That choice is open.
 
-The clk pin stays at the middle of the south edge (x 231 um), so that the trunk to tile 0 and
-the strip's west end stays as released, and the searcher's branch grows instead. The 110
+The clk pin stands at 0.65 of the south edge (x 297 um), where the searcher's branch and tile
+0's come out alike (404.0 and 405.2 ps at SS before pads, outline-2). At the middle of the edge
+the searcher's branch was 80 ps later than tile 0's and set every pad target (outline-1). The 110
 control pins take the north edge's 143.6 um on M5, and those above the searcher reach the logic
 column through the 12.3 um between the searcher's halo and the die edge. The target is at most
 65,700 um2 by the project's own measure (``make signoff-outline``), and B leaves 2,894 um2 of
 room.
 
-B has been built through global route (outline-1), where it missed setup by 62.6 ps and hold by
-52.5 ps, against +20.1 ps and +9.5 ps released. The searcher's branch came out 129 ps longer than
-released and set every pad target, and the gate-enable registers were placed in the logic column,
-far from the FFT pins that drive them. It stays behind ``TOP_OUTLINE=compact`` until it passes
-every check that release 1.2 passes, and the released outline stays the default.
+B has been built through global route. With the clk pin at the middle it missed setup by 62.6 ps
+and hold by 52.5 ps (outline-1); with the pin moved it reads -0.4 ps and -19.0 ps, left on the
+control port, against +20.1 ps and +9.5 ps released (outline-2), with no overflow. It stays behind
+``TOP_OUTLINE=compact`` until it passes every check that release 1.2 passes, and the released
+outline stays the default.
 
 Clocking
 --------
