@@ -39,7 +39,7 @@ Power
 - The block's supply pins are M7 straps of VDD and VSS, a pair every 5.4 um. M8 and M9 belong to
   the chip.
 - The block draws 96.5 mW at TT in the base and 96.7 mW in the fade-to-zero revision, about
-  138 mA per rail at 0.7 V, or 1.0 W/mm2 over its 462 x 207 um box (run record sram-power-1).
+  138 mA per rail at 0.7 V, or 1.0 W/mm2 over its 462 x 207 um box (run records sram-power-1 and clean-8).
   Each tile draws 18.6 mW, the searcher 13.4 mW and the top's own cells 8.7 mW.
 - The chip runs an M8 mesh over the block: an M8 strap of each net every 10.8 um, crossing every
   M7 strap of that net with a via. signoff/top.toml lists these crossings as the top's feed

@@ -583,18 +583,19 @@ Power
   to each SRAM (run record sram-power-1).
 - At TT a tile draws 18.6 mW, 13.5 mW of it in its nine register files, and the searcher 13.4 mW,
   8.0 mW of it in its eight SRAMs. With 8.7 mW in the top's own cells, the whole top draws
-  96.5 mW, or 138 mA per rail at 0.7 V, over 0.096 mm2 (sram-power-1). A tile's pins carry
-  26.6 mA and the searcher's 19.1 mA. The macros' 62 mW rest on the figures above rather than on
-  characterised models, so every power and drop figure is an estimate.
+  96.5 mW, or 138 mA per rail at 0.7 V, over 0.096 mm2 (sram-power-1, and the same in
+  clean-8). A tile's pins carry 26.6 mA and the searcher's 19.1 mA. The macros' 62 mW rest on
+  the figures above rather than on characterised models, so every power and drop figure is an
+  estimate.
 - The grid was sized when the macros were still counted twice, at about 450 mA per rail. With
   M7 pairs every 10.8 um the pins ran up to 10.5 um past their last via, and no M8 pitch brought
   the top under 2.0% (own-ir-2). Pairs every 5.4 um bound that overhang, and with M8 every
   10.8 um the drop was about 1% (closure-2). M7 carries almost no signal wire at the top (49 um
   in closure-1), so the denser straps cost no routing.
-- At the corrected power the same grid reads 0.36% (VDD) and 0.44% (VSS) with M8 every 10.8 um, and 0.37% and 0.45%
-  with M8 every 21.6 um, against the 2.0% share (sram-power-1). The worst node is now on the top's own M1 rails in the
-  strip, not at a partition's pins. The grid is kept as it is, so it holds the top's share with
-  a margin of about 4.5 times.
+- At the corrected power the same grid reads 0.36% (VDD) and 0.44% (VSS) with M8 every
+  10.8 um, and 0.37% and 0.45% with M8 every 21.6 um, against the 2.0% share (sram-power-1).
+  The worst node is now on the top's own M1 rails in the strip, not at a partition's pins. The
+  grid is kept as it is, so it holds the top's share with a margin of about 4.5 times.
 
 State machines
 --------------

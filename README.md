@@ -14,35 +14,59 @@ down to zero (doc/interface.rst, Revisions).
 ## Status
 
 - **Signed off** (SIGNOFF PASS): the base tile and the searcher (signoff-2, repeated from clean
-  checkouts in clean-1, clean-3, clean-5, clean-6 and clean-7), and the fade-to-zero tile (eco-1,
-  clean-3, clean-5, clean-6 and clean-7: 144 cells added, none moved, loop slack +97.4 ps). All
-  three pass the release bars (`signoff run --release`, release-2).
-- **Not signed off**: the top, in both revisions. The best routed top (closure-5, rebuilt byte for
-  byte by `make signoff` in clean-5 and clean-6, and with the same figures in clean-7) passes DRC,
-  LVS, equivalence, gate-level simulation, setup and hold at SS and FF (+37.1 ps and +4.9 ps),
-  slew, capacitance and fanout, the clock and port-skew checks and the supply grid, and every one
-  of the project's own scripts, the top's IR drop among them (0.97% and 0.89%). It misses the
-  control-mutant bar (12 of 20 against 14), which three different attempts have not met (below),
-  and the command's own IR figure for it is a fault of the command (below). The command ends
-  SIGNOFF OPEN for the top and for the fade-to-zero top, which is the same database with the
-  revision's tile: every check that fails stands on a pending row, and a release run fails on them
-  (release-2).
-- **Release 1.1** is commit c13ccc1, tagged `release-1.1`; the commits after it change only this
-  README, which declares it. It hands over both revisions from the databases of clean-7, with
-  the top not signed off and its misses listed below, and its release runs are release-2. Its
-  flow inputs are those of clean-6 (0a9e8af) and clean-7 (8c2ed89). Release 1.0 (commit b7edce1,
-  tagged `release-1.0`) held the same partitions and a top with 3 pins over the slew limit,
-  which closure-5 closed.
+  checkouts in clean-1, clean-3 and clean-5 to clean-8), and the fade-to-zero tile (eco-1, clean-3
+  and clean-5 to clean-8: 144 cells added, none moved, loop slack +97.4 ps). All three pass the
+  release bars (`signoff run --release`, release-3).
+- **Not signed off**: the top, in both revisions. The best routed top (closure-5, rebuilt by
+  `make signoff` in clean-5 to clean-8 with the same figures) passes DRC, LVS, equivalence,
+  gate-level simulation, setup and hold at SS and FF (+37.1 ps and +4.9 ps), slew, capacitance
+  and fanout, the clock and port-skew checks, the supply grid and the static IR drop (0.7457% and
+  0.7131% by the command, 0.36% and 0.44% by the project's own check), and every one of the
+  project's own scripts. It misses the control-mutant bar (12 of 20 against 14), which three
+  different attempts have not met (below). The command ends SIGNOFF OPEN for the top and for the
+  fade-to-zero top, which is the same database with the revision's tile: every check that fails
+  stands on a pending row, and a release run fails on them (release-3).
+- **Release 1.2** is commit 892bc53, which clean-8 built from a clean checkout, with release-3
+  its release runs. It hands over both revisions with every macro counted at the requirements'
+  power (below). The commits after it add run records and documents, reword two pending rows,
+  and add the outline measure (`make signoff-outline`) and the compact top outline behind
+  `TOP_OUTLINE=compact`, which is not the default and not released. **Release 1.1** was commit
+  c13ccc1, built by clean-7 (8c2ed89), and **release 1.0** commit b7edce1. Releases are named by
+  commit; the repository carries no tags.
 - The hand-off views of every level and both revisions come from `make handoff`
   (doc/integration.rst, Views).
+
+### Power and IR drop in releases 1.1 and 1.2
+
+Release 1.1 counted each SRAM macro twice, with the kit model's own power on top of the
+requirements' figure (a register file at 6.94 mW instead of 1.5 mW). Release 1.2 times the macros
+with a copy of the kit's Liberty without its power (`make macro-libs`), so each macro draws
+exactly the requirements' figure. The layouts are the same in both, byte for byte (the final DEF
+and GDS of clean-8 against clean-7).
+
+| figure at TT | release 1.1 (clean-7, 8c2ed89) | release 1.2 (clean-8, 892bc53) |
+|---|---|---|
+| tile power, of it macros | 67.61 mW, 62.50 mW | 18.63 mW, 13.52 mW |
+| searcher power, of it macros | 35.70 mW, 30.35 mW | 13.35 mW, 8.00 mW |
+| fade-to-zero tile power | 67.65 mW | 18.67 mW |
+| top power (base, fade-to-zero) | 314.80 mW, 314.95 mW | 96.53 mW, 96.68 mW |
+| current per rail | about 450 mA | 137.9 mA |
+| top IR drop by the command, VDD and VSS | 2.7061% and 2.588% (a `tool:` row) | 0.7457% and 0.7131% (pass) |
+| top IR drop by the own check, VDD and VSS | 0.97% and 0.89% | 0.36% and 0.44% |
+| partitions' IR drop by the command | tile 0.37%, searcher 0.35% | the same |
+
+The macro figures are the requirements' and not characterised, so every power and drop figure is
+an estimate.
 
 ## Targets and results
 
 Each figure names the run in runs/ that made it: signoff-2 (47dc714), clean-1 (64a570e), eco-1
 (e352bbd), clean-3 (292e3bd), closure-5 (5c334d4, the top's flow in a build folder of its own),
-clean-5 (bc176f8), clean-6 (0a9e8af) and clean-7 (8c2ed89). clean-5, clean-6 and clean-7 ran
-`make signoff` from clean checkouts, clean-7 on a machine that held no earlier build, and their
-figures for every level equal those named here.
+clean-5 (bc176f8), clean-6 (0a9e8af), clean-7 (8c2ed89), sram-power-1 (072864c, the sign-off
+runs on clean-7's databases at the corrected SRAM power) and clean-8 (892bc53). clean-5 to
+clean-8 ran `make signoff` from clean checkouts, and their figures for every level equal those
+named here, apart from the power and drop figures, which changed with the SRAM power at
+sram-power-1.
 
 | target | requirement | base | fade-to-zero | run |
 |---|---|---|---|---|
@@ -61,7 +85,8 @@ figures for every level equal those named here.
 | channels between partitions | at most 12 um | 11.61 um widest | the same layout | closure-5 (own script) |
 | placed cells | about 108,000 | 91,446 and 44 macros; plan corrected | 91,986 and 44 macros | closure-5, clean-7 (own script) |
 | SLVT share | at most 28% of cells | 10.0% | 10.4% | closure-5, clean-7 (own script) |
-| static IR drop | 3% per rail (1% a partition, 2% the top) | tile 0.37%, searcher 0.35%; top 0.97% (VDD) and 0.89% (VSS) by the own check; the command reads 2.71% and 2.59%, a fault of the command (below) | tile 0.37%; top 0.97% and 0.89% by the own check | signoff-2, eco-1, closure-5, clean-7 |
+| static IR drop | 3% per rail (1% a partition, 2% the top), 1.5 mW per 1R1W macro, 1.0 mW per single-port macro | tile 0.37%, searcher 0.35%; top 0.7457% (VDD) and 0.7131% (VSS) by the command, 0.36% and 0.44% by the own check | tile 0.37%; top 0.7471% and 0.7146% by the command, 0.36% and 0.44% by the own check | signoff-2, sram-power-1, clean-8 |
+| power at TT, estimate | - | tile 18.63 mW, searcher 13.35 mW, top 96.53 mW | tile 18.67 mW, top 96.68 mW | sram-power-1, clean-8 |
 | idle standard-cell power | at most 15% of full load | 7.5% at TT | 7.5% at TT | closure-5, clean-7 (own script) |
 | clock skew, top against partitions | at most 100 ps | 49.7 ps at SS, 36.3 ps at FF | 49.9 ps at SS, 36.3 ps at FF | closure-5, clean-7 (own script) |
 | port skew | within 50 ps of the mean | 14.3 ps at SS | the same tree | closure-5 |
@@ -71,7 +96,7 @@ figures for every level equal those named here.
 
 Every miss stands in `signoff/pending` with its figure:
 
-- Control mutants at the top: 12 of 20 caught against a bar of 14 (closure-5, clean-6, clean-7).
+- Control mutants at the top: 12 of 20 caught against a bar of 14 (closure-5, clean-6 to clean-8).
   Three different attempts have not met the bar. Tests at the ports caught none of the eight
   survivors (mutants-1). `make top-checks` catches 6 of them inside the top, but the command's
   benches compare ports only, on a flattened netlist. `make survivors` searched each survivor
@@ -83,18 +108,22 @@ Every miss stands in `signoff/pending` with its figure:
   Mutant survivors at the top).
 - The top's sign-off record: the top has had no whole run without a miss, so runs/signoff.csv holds
   no row for it.
-- The command's IR figure at the top, a fault of the command (below).
 - The fade-to-zero top is the base top's database with the revision's tile, so it carries the same
   misses.
 
-The sign-off command's IR figure for the top is not the design's: it puts each hardened block's
-whole power on one M1 node at the block's centre, while the blocks' supply pins are M6 straps
-joined to the top's M7 straps by vias. Run again in closure-5, clean-6 and clean-7, it gave the
-same figures. That item stays open with a reason that starts with `tool:`. The project's own check
-`make signoff-top-ir` (scripts/signoff_top_ir.py, part of `make signoff-scripts`) stands in for it:
-it solves the top's supply wires and vias as a resistive mesh, with each block drawing its
-signed-off power through its pins and their vias, and the top fed where the chip's M8 mesh (10.8 um
-for each net, doc/integration.rst, Power) crosses the top's M7 straps.
+The sign-off command takes each hardened block's power at one M1 node at the block's centre,
+while the blocks' supply pins are M6 straps joined to the top's M7 straps by vias. With each macro
+counted twice it read 2.71% at the top, over the 2.0% share, and stood as a fault of the command
+in release 1.1. At the requirements' SRAM power it reads 0.7457% and passes. The project's own
+check `make signoff-top-ir` (scripts/signoff_top_ir.py, part of `make signoff-scripts`) still
+runs beside it: it solves the top's supply wires and vias as a resistive mesh, with each block
+drawing its signed-off power through its pins and their vias, and the top fed where the chip's
+M8 mesh (10.8 um for each net, doc/integration.rst, Power) crosses the top's M7 straps.
+
+A compact top outline (doc/plan.rst, Compact top outline) would take the top from 77,318 um2 to
+62,806 um2. It has been taken to global route behind `TOP_OUTLINE=compact` (outline-1 and
+outline-2), where it reads -0.4 ps of setup and -19.0 ps of hold on the control port; its review
+findings O1 and O2 are open (doc/design_review.rst). It is not released.
 
 The command checks no slew at the top's own ports, since no Liberty limit applies there. The
 top's ECO rounds hold the ports to 320 ps as well (closure-5 ends with none over).
@@ -111,19 +140,27 @@ Icarus Verilog 13 and KLayout on the path, and the ASAP7 platform of OpenROAD-fl
   its constraint, floorplan and scan checks, `signoff run --early` at every level, a four-state
   simulation and the testbench at 48 and 96 rows, and prints `N passed, N failed`.
 - `make signoff` builds both revisions of every level from RTL to GDS and their hand-off views,
-  runs `signoff` on tile, searcher, top, tile-eco and top-eco, and then the project's own scripts
-  on both revisions (`make signoff-scripts`: scan shift, four-state simulation, flat timing,
-  clock skew, utilization, SLVT share, idle power, channels, cell and macro counts, the top's IR
-  drop). From a clean checkout (clean-7, `make -j2 signoff THREADS=4`) both revisions' flows
-  and views took 1 h 46 min, the sign-off runs (scripts/signoff_levels.sh) 39 min with the three
-  partitions side by side and then the two tops side by side, since a top's run reads its
-  partitions' reports, and the own scripts of both revisions 28 min.
+  writes the memory macros' Liberty without power (`make macro-libs`), runs `signoff` on tile,
+  searcher, top, tile-eco and top-eco, then the project's own scripts on both revisions
+  (`make signoff-scripts`: scan shift, four-state simulation, flat timing, clock skew,
+  utilization, SLVT share, idle power, channels, cell and macro counts, the top's IR drop), and
+  the revision's gate-level runs (`make bench-fade-gates`). From a clean checkout (clean-8,
+  `make -j2 signoff THREADS=4`, 2 h 48 min) both revisions' flows and views took 1 h 39 min,
+  the sign-off runs (scripts/signoff_levels.sh) 40 min with the three partitions side by side
+  and then the two tops side by side, since a top's run reads its partitions' reports, the own
+  scripts of both revisions 28 min and the gate-level runs 3 min.
 - `make handoff` gathers both revisions' views into `build/handoff`, with a SHA256SUMS file
-  (clean-7: 54 views and the loop slack record; their sums are in runs/clean-7-handoff.sha256).
+  (clean-8: 54 views and the loop slack record; their sums are in runs/clean-8-handoff.sha256).
 - `make place`, `make final-LEVEL`, `make views`, `make eco-tile` and `make views-eco` stop at a
   stage. Each stage saves a database and reruns only when the content of its inputs changes.
-- `make rows-48`, `make rows-96`, `make four-state`, `make top-checks`, `make bench-fade` and
-  `make scan-shift LEVEL=tile` run the project's own checks on their own.
+  `TOP_OUTLINE=compact` selects the compact top outline of the plan, which has been built only
+  through placement (outline-1); the released outline is the default.
+- `make rows-48`, `make rows-96`, `make four-state`, `make top-checks`, `make bench-fade`,
+  `make bench-fade-gates` and `make scan-shift LEVEL=tile` run the project's own checks on their
+  own. `make signoff-outline` measures the top's outline as a polygon (`OUTLINE_LIMIT` in um2
+  makes it a check).
+- `make place`, `make final-LEVEL`, `make views`, `make eco-tile` and `make views-eco` stop at a
+  stage. Each stage saves a database and reruns only when the content of its inputs changes.
 - `make survivors` searches the top's surviving control mutants for a test (mutants-2, about
   50 min at `THREADS=6`). It fails while a survivor is undecided or differs, and it does today.
 - `python3 tests/generate_cases.py` regenerates the testbench cases from the reference model
