@@ -306,7 +306,7 @@ for it say so.
        to clean-7). ``make bench-fade-gates`` runs ``decay``, ``decay_zero`` and ``fade_out`` with
        every tile as the ECO netlist, from three random starts and from all ones, and all twelve
        pass; with the base's routed netlist ``decay`` and ``fade_out`` fail on ``rdo_tdata``
-       from every start (on clean-7's build).
+       from every start (on clean-7's build, and in clean-8 under make signoff).
 
 Top clock tree and resets
 -------------------------

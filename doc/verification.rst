@@ -378,8 +378,9 @@ scripts/signoff_cell_models.py. Each run starts from three random states (Verila
 and 3) and from all ones. Verilator gives every word of an unpacked array the same value at a
 random start, so tests/macro_words.sv draws each word of the memory macros again. The register
 arrays of the top's RTL (the results FIFO, the strip stages, ``tile_hold``) still start with one
-value repeated across each array. On the build of clean-7, with the revision's ECO netlist and
-its expected outputs, all twelve runs passed. With the base's routed netlist against the same
+value repeated across each array. On the build of clean-7, and again in clean-8 as part of
+``make signoff``, with the revision's ECO netlist and its expected outputs, all twelve runs
+passed. With the base's routed netlist against the same
 outputs, ``decay`` and ``fade_out`` failed on ``rdo_tdata`` from every start, first at cycles
 63,006 and 21,156 as on the RTL. ``decay_zero`` stays out of that pair, since its outputs are
 the same in both revisions. The target took 166 s with four threads, about 100 s of it in the
@@ -390,7 +391,7 @@ short, a run limit of 1 s, ``decay_zero`` named as a failing pair, and either ne
 the other revision.
 
 The revision's top bench runs in the whole ``top-eco`` sign-off of ``make signoff`` (clean-5 to
-clean-7). Its twelve runs pass on the RTL and at gate level with the revision's expected
+clean-8). Its twelve runs pass on the RTL and at gate level with the revision's expected
 outputs on ``workload``, ``decay``, ``passes`` and ``lanes``.
 
 The script was seen to fail on bad input: a mixed pair on a case whose outputs are the same in
