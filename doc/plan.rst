@@ -339,7 +339,9 @@ room.
 
 B has been built through global route. With the clk pin at the middle it missed setup by 62.6 ps
 and hold by 52.5 ps (outline-1); with the pin moved it reads -0.4 ps and -19.0 ps, left on the
-control port, against +20.1 ps and +9.5 ps released (outline-2), with no overflow. It stays behind
+control port, against +20.1 ps and +9.5 ps released (outline-2), with no overflow. Routed and
+through the ECO rounds it reads -6.9 ps of setup on a control-port input and +4.7 ps of hold,
+with the routed balance lifting every group to about 520 ps at SS (outline-3). It stays behind
 ``TOP_OUTLINE=compact`` until it passes every check that release 1.2 passes, and the released
 outline stays the default.
 

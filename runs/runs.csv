@@ -40,3 +40,4 @@ outline-1,0aef493,top,global route (TOP_OUTLINE=compact; trial outside make),-62
 outline-2,b6a950f,top,global route (TOP_OUTLINE=compact; clk pin at 0.65 of the south edge; trial outside make),-0.4,-0.4,-19.0,0,,,59932.9,arrangement B: searcher and tile 0 branches 404.0 and 405.2 ps before pads; latency 446.8 ps at SS; misses left on the control port only
 clean-8,892bc53,all,make signoff (both revisions; SRAM power as the requirements state it),37.1,0.0,4.9,0,0,91446,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF OPEN (mutants; record); top IR 0.7457% by the command and 0.36%/0.44% by the own check; final DEFs and GDS identical to clean-7; own scripts and bench-fade-gates pass; 2 h 48 min; handoff sums in runs/clean-8-handoff.sha256
 release-3,892bc53,all,sign-off --release on clean-8's build,,,,,,,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF FAIL on mutants and record only (their pending rows); IR passes
+outline-3,b6a950f,top,final (TOP_OUTLINE=compact; routed and three ECO rounds; trial outside make),-6.9,,4.7,,0,,59932.9,arrangement B routed with 0 router violations; clock latency 520.7 ps at SS against 372.2 released; worst path a control-port input to u_axil.ctl_rdata

@@ -121,9 +121,10 @@ drawing its signed-off power through its pins and their vias, and the top fed wh
 M8 mesh (10.8 um for each net, doc/integration.rst, Power) crosses the top's M7 straps.
 
 A compact top outline (doc/plan.rst, Compact top outline) would take the top from 77,318 um2 to
-62,806 um2. It has been taken to global route behind `TOP_OUTLINE=compact` (outline-1 and
-outline-2), where it reads -0.4 ps of setup and -19.0 ps of hold on the control port; its review
-findings O1 and O2 are open (doc/design_review.rst). It is not released.
+62,806 um2. It has been routed behind `TOP_OUTLINE=compact` (outline-1 to outline-3), where the
+flow's final stage reads -6.9 ps of setup on a control-port input and +4.7 ps of hold; it has no
+sign-off run yet, and its review finding O1 is open (doc/design_review.rst). It is not
+released.
 
 The command checks no slew at the top's own ports, since no Liberty limit applies there. The
 top's ECO rounds hold the ports to 320 ps as well (closure-5 ends with none over).
