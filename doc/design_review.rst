@@ -615,7 +615,7 @@ layout; outline-1 then placed arrangement B.
      - low
      - M5 over the whole north edge, and the 12.3 um north of the searcher's halo carries
        the nets to the logic column.
-     - outline-1 placed the pins; routing not yet covered
+     - outline-1 placed the pins, and outline-3 routed them with no router violation
    * - O7
      - The released lanes were given as 220 um in one place and 270 um in another, and B's as
        420 um, outside the slew-repair bullet.
