@@ -122,14 +122,63 @@ proc object_location {name} {
   return [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
 }
 
+# Over a partition this extraction sees the block's abstract, not the wires inside it under the
+# top's M7 route: a net from the trace channel over the searcher to the control logic read 269.9
+# ps here and 347.4 ps at sign-off (outline-3). With eco_partition_slew_ratio, a net whose pins
+# lie on both sides of a partition (their box overlaps the partition's, less 5 um at each edge) is
+# held to the limit over that ratio.
+proc nets_over_partitions {target} {
+  global block
+  set inset [expr {5 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+        [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+    }
+  }
+  set found {}
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$db_net getTermBBox]
+    set over 0
+    foreach partition $boxes {
+      lassign $partition x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        set over 1
+        break
+      }
+    }
+    if {!$over} {
+      continue
+    }
+    set pins {}
+    foreach pin [concat [get_pins -of_objects $net] [get_ports -quiet -of_objects $net]] {
+      if {[get_property $pin slew_max] > $target} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    if {[llength $pins]} {
+      lappend found $net $pins
+    }
+  }
+  return $found
+}
+
 proc repair_slew {margin} {
-  global block round
-  if {![llength [slew_pins_over]]} {
+  global block round eco_partition_slew_ratio
+  set limit 320.0
+  set over_target [expr {[info exists eco_partition_slew_ratio] ? $limit / $eco_partition_slew_ratio : 0}]
+  set over_nets [expr {$over_target > 0 ? [nets_over_partitions $over_target] : {}}]
+  if {![llength [slew_pins_over]] && ![llength $over_nets]} {
     return
   }
   # The limit is the libraries' default of 320 ps, which the design's setting keeps for the rest
   # of the round, so that ports are held to it too; the target keeps the margin for the new route.
-  set limit 320.0
   set target [expr {$limit - $margin}]
   set_max_transition $target [current_design]
   set drivers {}
@@ -147,6 +196,22 @@ proc repair_slew {margin} {
       continue
     }
     dict lappend drivers [get_full_name $driver] $name
+  }
+  set targets {}
+  foreach {net pins} $over_nets {
+    set driver [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
+      [get_ports -quiet -of_objects $net -filter "direction == input"]]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set driver_name [get_full_name $driver]
+    dict set targets $driver_name $over_target
+    if {![dict exists $drivers $driver_name]} {
+      dict set drivers $driver_name $pins
+    }
+  }
+  if {[dict size $targets]} {
+    puts [format "slew: %d nets over a partition held to %.1f ps" [dict size $targets] $over_target]
   }
   set sized 0
   set repeaters 0
@@ -181,7 +246,7 @@ proc repair_slew {margin} {
           set best [lindex $candidate 1]
           set best_slew $slew
         }
-        if {$slew <= $target} {
+        if {$slew <= ([dict exists $targets $driver_name] ? min($target, [dict get $targets $driver_name]) : $target)} {
           break
         }
       }

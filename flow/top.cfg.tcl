@@ -62,6 +62,8 @@ set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_region_buffer BUFx12_ASAP7_75t_L
 set trunk_step 60               ;# um between trunk repeaters
 set trunk_clearance [expr {$top_outline eq "compact" ? 0 : 1}]   ;# um beyond a halo that a trunk leg keeps
+set ctrl_clk_regions [expr {$top_outline eq "compact"}]   ;# ctrl_clk registers in regions fed from the pin
+set region_row_split [expr {$top_outline eq "compact"}]   ;# registers under the tile row get regions of their own
 set region_size 60              ;# um
 set region_minimum 24           ;# registers
 set region_maximum 150          ;# registers
@@ -76,6 +78,11 @@ set clock_pad_ratio 0.57        ;# a pad's delay at FF over its delay at SS
 set setup_margin 20
 set hold_margin 10
 set eco_setup_margin 20   ;# ps; the reset reaches the far end of the strip with little to spare
+# A net over a partition is held to the slew limit over this ratio in the ECO rounds (outline-3
+# read 347.4 ps at sign-off where the flow's extraction read 269.9 ps, 1.29 times less).
+if {$top_outline eq "compact"} {
+  set eco_partition_slew_ratio 1.35
+}
 
 # ROUTING
 set routing_adjustment 0.25

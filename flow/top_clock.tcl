@@ -246,14 +246,22 @@ proc terminals_of {net} {
 # Registers of one group are binned into squares of region_size, and a bin with few registers
 # joins a full one within region_size or else stays a region of its own. The input stage keeps
 # regions of its own, so that the registers behind the FFT pins share their branches.
+# With region_row_split the registers under the tile row keep regions of their own too. In the
+# compact outline placement drew sample registers up the channels between tiles, and a square
+# that held them with the strip's had its centre over a tile: the tree builder stood the leaf
+# buffers in the channel, 50 um from strip registers, whose clock slew then read 82 ps at TT
+# against 60 (outline-3).
+set row_bottom [tcl::mathfunc::min {*}[lmap box $tile_boxes {lindex $box 1}]]
 proc make_regions {net pins prefix} {
-  global region_size region_minimum region_maximum clock_region_buffer
+  global region_size region_minimum region_maximum clock_region_buffer region_row_split row_bottom
   set bins {}
   foreach pin $pins {
     lassign [pin_xy $pin] x y
     set key "[expr {int($x / $region_size)}] [expr {int($y / $region_size)}]"
     if {[string match u_framer.input_* [get_full_name $pin]]} {
       set key "input $key"
+    } elseif {$region_row_split && $y < $row_bottom} {
+      set key "strip $key"
     }
     dict lappend bins $key $pin
   }
@@ -288,7 +296,8 @@ proc make_regions {net pins prefix} {
     set best ""
     set best_distance 1e30
     dict for {other members} $bins {
-      if {$other eq $key || [lindex $other 0] eq "input" || $other in $small} {
+      if {$other eq $key || [lindex $other 0] eq "input" || $other in $small ||
+          ([lindex $other 0] eq "strip") != ([lindex $key 0] eq "strip")} {
         continue
       }
       lassign [centre $members] other_x other_y
@@ -350,7 +359,34 @@ foreach pin $gate_pins {
 if {$strip_net eq ""} {
   error "no strip clock gate"
 }
-lappend leaf_nets [get_full_name [get_nets -of_objects [lindex [all_registers -clock ctrl_clk -clock_pins] 0]]]
+set ctrl_net [get_nets -of_objects [lindex [all_registers -clock ctrl_clk -clock_pins] 0]]
+# In the compact outline the bus registers stand under the north pins and the settings registers
+# in the trace channel next to their loads, with the searcher between them. Given the pin's net,
+# the tree builder moved the pin's buffer to the middle of its registers and built every branch
+# in the trace channel, so the bus registers' clock ran 100 um south and back, and its routed
+# latency led every group by about 100 ps (outline-3). There the ctrl_clk registers get regions
+# as the core's do, the pin's buffer stays at the pin, and a far region root gets a chain from
+# it.
+if {$ctrl_clk_regions} {
+  set ctrl_buffer [get_cells -of_objects [get_pins -of_objects $ctrl_net -filter "direction == output"]]
+  set ctrl_input [get_nets -of_objects [get_pins -of_objects $ctrl_buffer -filter "direction == input"]]
+  if {[llength [get_ports -quiet -of_objects $ctrl_input]] != 1 || ![string match BUF* [get_property $ctrl_buffer ref_name]]} {
+    error "ctrl_clk's register net is not driven by the pin's buffer"
+  }
+  set pin_box [[lindex [[$block findBTerm ctrl_clk] getBPins] 0] getBBox]
+  set ctrl_point [free_point [ord::dbu_to_microns [$pin_box xCenter]] [expr {[ord::dbu_to_microns [$pin_box yMin]] - 2}]]
+  place_inst -name [get_full_name $ctrl_buffer] -location $ctrl_point -status PLACED
+  set ctrl_regions [make_regions $ctrl_net [get_pins -of_objects $ctrl_net -filter "direction == input"] control]
+  foreach terminal [terminals_of $ctrl_net] {
+    lassign $terminal pins x y
+    if {abs($x - [lindex $ctrl_point 0]) + abs($y - [lindex $ctrl_point 1]) > $trunk_step / 2} {
+      chain $ctrl_net $pins [list $ctrl_point [list $x $y]] 0
+    }
+  }
+  lappend leaf_nets {*}$ctrl_regions
+} else {
+  lappend leaf_nets [get_full_name $ctrl_net]
+}
 
 set strip_regions [make_regions $strip_net [get_pins -of_objects $strip_net -filter "direction == input"] strip]
 set core_regions [make_regions $clock_net $core_pins core]
