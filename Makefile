@@ -68,12 +68,12 @@ $(BUILD)/%/hash/cts.md5: $(BUILD)/%/4_place.odb flow/%.cfg.tcl flow/setup.tcl fl
 	@$(HASH) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/hash/route.md5: $(BUILD)/%/5_cts.odb flow/%.cfg.tcl flow/setup.tcl flow/corners.tcl \
-		flow/route.tcl $(SDC_DIR)/%_func.sdc FORCE
+		flow/route.tcl flow/routing_keepouts.tcl $(SDC_DIR)/%_func.sdc FORCE
 	@mkdir -p $(@D)
 	@$(HASH) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/hash/eco.md5: $(BUILD)/%/6_route.odb flow/%.cfg.tcl flow/setup.tcl flow/corners.tcl \
-		flow/eco_timing.tcl $(SDC_DIR)/%_func.sdc FORCE
+		flow/eco_timing.tcl flow/routing_keepouts.tcl $(SDC_DIR)/%_func.sdc FORCE
 	@mkdir -p $(@D)
 	@$(HASH) $@ $(filter-out FORCE,$^)
 

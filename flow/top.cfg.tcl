@@ -82,6 +82,8 @@ set eco_setup_margin 20   ;# ps; the reset reaches the far end of the strip with
 # read 347.4 ps at sign-off where the flow's extraction read 269.9 ps, 1.29 times less).
 if {$top_outline eq "compact"} {
   set eco_partition_slew_ratio 1.35
+  # No route on M2 to M6 between the notch's edge and the searcher (flow/routing_keepouts.tcl).
+  set routing_keepouts {{obw_searcher west {M2 M3 M4 M5 M6}}}
 }
 
 # ROUTING
