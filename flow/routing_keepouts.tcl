@@ -1,9 +1,10 @@
 # ROUTING KEEP-OUTS
 # routing_keepouts lists {master side layers} entries: between each instance of the master and the
 # die's edge on that side, across the instance's span, the global router gets no capacity on the
-# layers named. In the compact outline the 4.2 um between the notch's edge and the searcher's
-# west edge, where no cell can stand, carried nets from the trace channel to the control logic
-# 100 um north on M2 and M3: sized up to BUFx24, their drivers still read 276 ps of slew on the
+# layers named, up to the instance's first obstruction on them. In the compact outline the 4.2 um
+# between the notch's edge and the searcher's west edge, where no cell can stand, and the
+# searcher's own 2.16 um margin carried nets from the trace channel to the control logic 100 um
+# north on M2 and M3: sized up to BUFx24, their drivers still read 276 to 306 ps of slew on the
 # extraction (outline-4). Kept out of M2 to M6 there, such nets climb on M7.
 proc apply_routing_keepouts {} {
   global routing_keepouts
@@ -44,8 +45,22 @@ proc apply_routing_keepouts {} {
       if {$edge eq ""} {
         error "routing keep-out: no die edge west of [$inst getName]"
       }
+      # The block's abstract leaves its own core margin free of obstructions, and routes took
+      # that too (outline-4), so the keep-out reaches the first obstruction on its layers.
+      if {[$inst getOrient] ne "R0"} {
+        error "routing keep-out: [$inst getName] is not in R0"
+      }
+      set inner ""
+      foreach obstruction [[$inst getMaster] getObstructions] {
+        if {[[$obstruction getTechLayer] getName] in $layers && ($inner eq "" || [$obstruction xMin] < $inner)} {
+          set inner [$obstruction xMin]
+        }
+      }
+      if {$inner eq ""} {
+        error "routing keep-out: [$inst getName] has no obstruction on $layers"
+      }
       set region [list [expr {double($edge) / $unit}] [expr {double([$box yMin]) / $unit}] \
-        [expr {double([$box xMin]) / $unit}] [expr {double([$box yMax]) / $unit}]]
+        [expr {double([$box xMin] + $inner) / $unit}] [expr {double([$box yMax]) / $unit}]]
       foreach layer $layers {
         set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
       }
