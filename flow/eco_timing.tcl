@@ -294,8 +294,15 @@ proc repair_slew {margin} {
   puts "slew: $sized drivers sized up, $repeaters repeaters, [sta::max_slew_violation_count] pins over the limit on the wires read"
 }
 repair_slew $slew_margin
-repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}] \
-  -repair_tns 100 -skip_buffer_removal
+# In the compact outline's second round the resizer stopped with RSZ-0074: it could not build a
+# net's tree from the global routes read back from the round before (outline-4). The setup
+# repair then runs again without new buffers, which leaves sizing, pin swaps and cloning.
+set setup_options [list -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}] \
+  -repair_tns 100 -skip_buffer_removal]
+if {[catch {repair_timing {*}$setup_options} message]} {
+  puts "setup repair stopped ($message); again without buffering"
+  repair_timing {*}$setup_options -skip_buffering
+}
 repair_timing -hold -hold_margin 5
 
 # HOLD ON THE EXTRACTED WIRES
