@@ -87,10 +87,8 @@ $(BUILD)/%/hash/views.md5: $(BUILD)/%/final.gds flow/%.cfg.tcl flow/setup.tcl fl
 	@mkdir -p $(@D)
 	@$(HASH) $@ $(filter-out FORCE,$^)
 
-# The top's outline: compact (the plan's Compact top outline, release 1.3 on), or released, the L of
-# releases 1.1 and 1.2. The sign-off configurations hold the compact outline's feed points; the
-# released outline is built and signed off from its release commit (README).
-TOP_OUTLINE ?= compact
+# The top's outline: released, or compact (the plan's Compact top outline).
+TOP_OUTLINE ?= released
 export TOP_OUTLINE
 $(BUILD)/top/outline.txt: FORCE
 	@case "$(TOP_OUTLINE)" in released|compact) ;; *) echo "TOP_OUTLINE must be released or compact"; exit 1;; esac

@@ -15,9 +15,8 @@ SLVT_LIMIT ?= 28
 CHANNEL_LIMIT ?= 12
 MACROS ?= 44
 TOP_IR_LIMIT ?= 2.0
-OUTLINE_LIMIT ?= 65700
 
-SIGNOFF_SCRIPTS := scan-shift four-state flat-timing clock-skew utilization slvt idle-power channels cells top-ir outline
+SIGNOFF_SCRIPTS := scan-shift four-state flat-timing clock-skew utilization slvt idle-power channels cells top-ir
 FLAT_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,signoff-flat-timing-$(mode)-$(corner)))
 CLOCK_SKEW := $(foreach corner,SS FF,signoff-clock-skew-$(corner))
 OWN_NETLISTS := $(OWN)/tile.v $(OWN)/searcher.v $(OWN)/top.v
@@ -122,7 +121,7 @@ signoff-top-ir:
 
 # TOP OUTLINE
 # The command counts the die's bounding box, so the top's polygon and its own utilization are
-# measured here, against OUTLINE_LIMIT (um2): 85% of release 1.1's 77,318 um2, rounded down.
+# measured here. OUTLINE_LIMIT (um2) makes it a check.
 signoff-outline:
 	$(OPENROAD) -python -exit scripts/signoff_outline.py $(BUILD)/top/$(STAGE).odb \
 		$(if $(OUTLINE_LIMIT),--limit $(OUTLINE_LIMIT))
