@@ -575,12 +575,15 @@ layout; outline-1 then placed arrangement B.
        wire and the spread of the partitions' clock arrivals. B's lane from tile 0 to the
        searcher exceeds that at the released branches' rate of 0.63 to 0.71 ps/um.
      - medium
-     - Open: the trace ports get budgets of their own (for example 800 ps of external delay on
-       the tiles' trace outputs and the searcher's trace inputs), in a sign-off constraint file
-       that the partitions' flows do not read, so that the released layouts stay and are signed
-       off again against it; or the top takes arrangement A, which keeps the lanes.
-     - not yet covered; outline-1 measured the lane at 304 um with 414 ps of slack on the
-       partitions' views at placement
+     - Kept as B, with no new constraint file. The partitions stand as released, so their
+       views give the delay that each side of a lane actually uses, and the top's timing on
+       those views, with sign-off's extraction and the flat timing across the hierarchy,
+       judges each lane whole. The 600 ps budgets stay the partitions' own constraints; a
+       partition that is closed again must be timed at the top on its new views, as the
+       fade-to-zero tile is. The plan's Compact top outline section states this.
+     - outline-3, signed off on a copy of the configuration in outline-4: the worst lane,
+       tile 0 to the searcher, has 269.5 ps of setup slack at SS, against 429.6 ps for the
+       worst lane released (clean-8); no release run covers it yet
    * - O2
      - The plan moved the clk pin east with the searcher, which lengthens tile 0's branch and
        the strip's west end by 73 to 104 ps and raises every pad target.
@@ -589,7 +592,8 @@ layout; outline-1 then placed arrangement B.
        set every pad target (outline-1). The pin now stands at 0.65 of the south edge, where
        the two branches come out alike.
      - outline-2: 404.0 ps (searcher) and 405.2 ps (tile 0) at SS before pads, clock latency
-       425.1 ps against 392.0 ps released; the routed tree is not yet covered
+       425.1 ps against 392.0 ps released; routed in outline-4, where a ``ctrl_clk`` region,
+       not the pin, set the routed pad target and setup missed by 60.7 ps (open)
    * - O3
      - The area figures did not add up (upper band 143.3 against 143.4 um, tile row 47,914
        against 47,920 um2).

@@ -4,6 +4,26 @@ Integration notes
 These notes cover what the chip team needs to place Hognose-OBW and to time and power it from its
 views. Ports and behaviour are in doc/interface.rst.
 
+Outline and pins
+----------------
+
+The block as released (release 1.2) is an L of 77,318 um2 (``make signoff-outline`` on
+clean-7's database) in a bounding box of 462.132 x 207.36 um. Its corners are at (0, 0),
+(462.132, 0), (462.132, 207.36), (178.524, 207.36), (178.524, 103.68) and (0, 103.68) um, so its
+one notch, 178.524 x 103.68 um, lies in the north-west and is free for the chip.
+
+- West edge, M4 (159 pins between y 4.0 and 99.7 um): the FFT input port, ``rst_n``,
+  ``test_mode``, ``scan_en`` and scan inputs.
+- East edge, M4 (209 pins between y 83.8 and 203.3 um): the readout and results ports and scan
+  outputs.
+- North edge, M5 (108 pins between x 182.6 and 458.1 um): the control port, ``ctrl_clk`` (x
+  292.8 um), ``ctrl_rst_n``, and the searcher's scan ports above it.
+- South edge, M5 (33 pins): ``clk`` at x 231.1 um, and below each tile its scan ports.
+
+A compact outline of 62,806.4 um2 (notch 318.492 x 103.68 um, the same pins on the same edges,
+``clk`` at x 299.2 um and ``ctrl_clk`` at x 376.8 um) is in trial behind ``TOP_OUTLINE=compact``
+and not released (doc/plan.rst, Compact top outline).
+
 Clocks
 ------
 

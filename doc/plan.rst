@@ -326,8 +326,14 @@ slack at placement (outline-1), but the partitions' port budgets (600 ps of exte
 each side of a boundary) leave the top only 230 ps for wire and skew between two partitions,
 and a 304 um lane takes 150 to 215 ps of wire at the rates of the released trunk and branches,
 with up to 40 ps of clock spread on top (design review, Compact top outline, O1).
-Either the trace ports get budgets of their own, signed off again on the released partitions,
-or the top takes arrangement A. That choice is open.
+We keep B and add no constraint file for the lanes. The partitions are not closed again, so
+their views give what each side of a lane actually uses, and the top's timing on those views
+(with sign-off's extraction, and the flat timing across the hierarchy) judges each lane whole:
+on outline-3's routed database the worst lane, tile 0 to the searcher, has 269.5 ps of setup
+slack at SS, against 429.6 ps for the worst released lane (clean-8). The 600 ps budgets remain
+the partitions' own constraints. A partition that is closed again may use its whole budget only
+if the top, timed on its new views, still meets the lane, as the fade-to-zero tile is timed at
+its top.
 
 The clk pin stands at 0.65 of the south edge (x 297 um), where the searcher's branch and tile
 0's come out alike (404.0 and 405.2 ps at SS before pads, outline-2). At the middle of the edge
@@ -340,10 +346,27 @@ room.
 B has been built through global route. With the clk pin at the middle it missed setup by 62.6 ps
 and hold by 52.5 ps (outline-1); with the pin moved it reads -0.4 ps and -19.0 ps, left on the
 control port, against +20.1 ps and +9.5 ps released (outline-2), with no overflow. Routed and
-through the ECO rounds it reads -6.9 ps of setup on a control-port input and +4.7 ps of hold,
-with the routed balance lifting every group to about 520 ps at SS (outline-3). It stays behind
-``TOP_OUTLINE=compact`` until it passes every check that release 1.2 passes, and the released
-outline stays the default.
+through the ECO rounds, sign-off on a copy of the configuration read +21.6 ps of setup and +5.8
+ps of hold, but clock slew of 81.9 ps at TT on strip registers and 347.4 ps of slew on a net
+from the trace channel to the control logic, with the routed balance lifting every group to
+about 520 ps at SS (outline-3, sign-off in outline-4).
+
+As built in the trials (outline-4), B has these features beyond the derivation:
+
+- The readout, results and control logic fills the column east of the searcher and the 12.3 um
+  between the searcher's halo and the north edge; the settings registers sit in the trace channel
+  beside their loads.
+- Between the notch's edge and the searcher's west edge lie 4.2 um where no cell can stand, and
+  the searcher's abstract leaves its own 2.16 um margin free. The router keeps M2 to M6 out of
+  both (flow/routing_keepouts.tcl), so nets from the trace channel to the control logic climb on
+  M7 rather than on M2 and M3 with no room for a repeater.
+- The clock tree's changes are under Top clock tree.
+
+With them the clock slew (18.9 ps) and the slew at every pin pass, but setup misses by 60.7 ps
+at SS on a path from the framer's state to the strip, through 86 ps of skew that the routed
+balance left after padding towards the late ``ctrl_clk`` region in the trace channel
+(outline-4). B stays behind ``TOP_OUTLINE=compact`` until it passes every check that release
+1.2 passes, and the released outline stays the default.
 
 Clocking
 --------
@@ -527,6 +550,27 @@ closure-3 came within 30 ps of its estimate (367.8 ps at SS and 237.9 ps at FF),
 routed pads its groups lay between 379.4 and 419.4 ps at SS and between 237.7 and 257.5 ps at FF.
 Sign-off read a port skew of 20.9 ps, and the own skew script 50.1 ps at SS and 38.4 ps at FF
 against the partitions (run record closure-3).
+
+The compact outline builds the same tree with three changes, each found on a trial of that
+outline (run records outline-1 to outline-4):
+
+- The ``clk`` pin stands at 0.65 of the south edge, where the moved searcher's branch and tile
+  0's come out alike (404.8 and 405.2 ps at SS before pads); at the middle the searcher's was 80
+  ps later and set every pad target.
+- The ``ctrl_clk`` registers are split into two bands by the searcher: the bus registers under
+  the north pins and the settings registers in the trace channel beside their loads. Given the
+  pin's whole net, the tree builder moved the pin's buffer to the middle of its registers and
+  built every branch in the trace channel, so the bus registers' clock ran 100 um south and back
+  up, and the routed latency of that group led every other by about 100 ps. The ``ctrl_clk``
+  registers now get regions as the core's do, the pin's buffer stays at the pin, and a region
+  root farther than half a trunk step from it gets a chain (132, 132 and 209 ps before pads).
+- Registers under the tile row keep regions of their own. Placement draws sample registers up
+  the channels between tiles, and a square that held them together with the strip's had its
+  centre over a tile, where the tree builder could not stand its buffers: the leaf buffers then
+  stood in the channel 50 um from strip registers, whose clock slew read 82 ps at TT against 60.
+
+At the tree stage the groups lay between 117 and 412 ps at SS before pads, and after them
+between 396.4 and 428.5 ps at SS and between 241.6 and 270.6 ps at FF (outline-4).
 
 Resets
 ~~~~~~

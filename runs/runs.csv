@@ -41,3 +41,4 @@ outline-2,b6a950f,top,global route (TOP_OUTLINE=compact; clk pin at 0.65 of the 
 clean-8,892bc53,all,make signoff (both revisions; SRAM power as the requirements state it),37.1,0.0,4.9,0,0,91446,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF OPEN (mutants; record); top IR 0.7457% by the command and 0.36%/0.44% by the own check; final DEFs and GDS identical to clean-7; own scripts and bench-fade-gates pass; 2 h 48 min; handoff sums in runs/clean-8-handoff.sha256
 release-3,892bc53,all,sign-off --release on clean-8's build,,,,,,,,tile searcher tile-eco SIGNOFF PASS; top and top-eco SIGNOFF FAIL on mutants and record only (their pending rows); IR passes
 outline-3,b6a950f,top,final (TOP_OUTLINE=compact; routed and three ECO rounds; trial outside make),-6.9,,4.7,,0,,59932.9,arrangement B routed with 0 router violations; clock latency 520.7 ps at SS against 372.2 released; worst path a control-port input to u_axil.ctl_rdata
+outline-4,4867a20,top,"final (TOP_OUTLINE=compact; ctrl_clk regions, strip regions, slew ratio and routing keep-out; trial outside make; sign-off on a copy of the configuration)",-60.7,-966.2,1.1,0,0,16859,59932.9,sign-off 26 pass; fails slack (setup -60.7 ps u_framer.state to u_strip.sample_q: 86 ps of clock skew after the routed balance followed a ctrl_clk region routed 80 ps late) and mutants; clock slew 18.9 ps and pin slew pass (outline-3 failed both); IR 0.697%; outline 62806.4 um2

@@ -121,10 +121,13 @@ drawing its signed-off power through its pins and their vias, and the top fed wh
 M8 mesh (10.8 um for each net, doc/integration.rst, Power) crosses the top's M7 straps.
 
 A compact top outline (doc/plan.rst, Compact top outline) would take the top from 77,318 um2 to
-62,806 um2. It has been routed behind `TOP_OUTLINE=compact` (outline-1 to outline-3), where the
-flow's final stage reads -6.9 ps of setup on a control-port input and +4.7 ps of hold; it has no
-sign-off run yet, and its review finding O1 is open (doc/design_review.rst). It is not
-released.
+62,806.4 um2. It has been routed and signed off as a trial behind `TOP_OUTLINE=compact`, outside
+make, with a copy of the top's configuration holding its own feed points (outline-1 to
+outline-4). The latest trial passes DRC, LVS, the IR drop (0.697%), clock slew (18.9 ps) and
+slew at every pin, and misses setup at SS by 60.7 ps on a path from the framer's state to the
+strip, through clock skew left by the routed balance. It is not released; the released outline
+stays the default. Its review finding O1 (trace lane budgets) is settled in the plan without a
+new constraint file (doc/design_review.rst).
 
 The command checks no slew at the top's own ports, since no Liberty limit applies there. The
 top's ECO rounds hold the ports to 320 ps as well (closure-5 ends with none over).
@@ -154,14 +157,14 @@ Icarus Verilog 13 and KLayout on the path, and the ASAP7 platform of OpenROAD-fl
   (clean-8: 54 views and the loop slack record; their sums are in runs/clean-8-handoff.sha256).
 - `make place`, `make final-LEVEL`, `make views`, `make eco-tile` and `make views-eco` stop at a
   stage. Each stage saves a database and reruns only when the content of its inputs changes.
-  `TOP_OUTLINE=compact` selects the compact top outline of the plan, which has been built only
-  through placement (outline-1); the released outline is the default.
+- `TOP_OUTLINE=compact` selects the compact top outline of the plan, which is in trial
+  (outline-1 to outline-4) and not signed off; the released outline is the default. The
+  sign-off configurations hold the released outline's feed points; flow/power_sources.py writes
+  the compact outline's from its `3_pdn.odb`.
 - `make rows-48`, `make rows-96`, `make four-state`, `make top-checks`, `make bench-fade`,
   `make bench-fade-gates` and `make scan-shift LEVEL=tile` run the project's own checks on their
   own. `make signoff-outline` measures the top's outline as a polygon (`OUTLINE_LIMIT` in um2
   makes it a check).
-- `make place`, `make final-LEVEL`, `make views`, `make eco-tile` and `make views-eco` stop at a
-  stage. Each stage saves a database and reruns only when the content of its inputs changes.
 - `make survivors` searches the top's surviving control mutants for a test (mutants-2, about
   50 min at `THREADS=6`). It fails while a survivor is undecided or differs, and it does today.
 - `python3 tests/generate_cases.py` regenerates the testbench cases from the reference model
