@@ -380,7 +380,21 @@ if {$ctrl_clk_regions} {
   foreach terminal [terminals_of $ctrl_net] {
     lassign $terminal pins x y
     if {abs($x - [lindex $ctrl_point 0]) + abs($y - [lindex $ctrl_point 1]) > $trunk_step / 2} {
-      chain $ctrl_net $pins [list $ctrl_point [list $x $y]] 0
+      # A straight leg over a partition has no place for its repeaters, and the router took it
+      # round the searcher on M4 to M6, 80 ps later than its estimate (outline-4). Such a chain
+      # runs east of the partition, through the logic column, with its repeaters on the way.
+      lassign $ctrl_point px py
+      set path [list $ctrl_point [list $x $y]]
+      foreach box $partition_legs {
+        lassign $box bx0 by0 bx1 by1
+        if {$px > $bx0 && $px < $bx1 && min($py, $y) < $by1 && max($py, $y) > $by0} {
+          set column [expr {($bx1 + [ord::dbu_to_microns [$core_box xMax]]) / 2}]
+          set path [list $ctrl_point [list $column $py] [list $column $y] [list $x $y]]
+          break
+        }
+      }
+      chain $ctrl_net $pins $path 0
+      puts "ctrl_clk chain to [get_full_name $pins] along $path"
     }
   }
   lappend leaf_nets {*}$ctrl_regions
