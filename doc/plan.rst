@@ -365,8 +365,10 @@ As built in the trials (outline-4), B has these features beyond the derivation:
 With them the clock slew (18.9 ps) and the slew at every pin pass, but setup misses by 60.7 ps
 at SS on a path from the framer's state to the strip, through 86 ps of skew that the routed
 balance left after padding towards the late ``ctrl_clk`` region in the trace channel
-(outline-4). B stays behind ``TOP_OUTLINE=compact`` until it passes every check that release
-1.2 passes, and the released outline stays the default.
+(outline-4). With the chain to that region planned through the logic column, it routes at 400.6
+ps, within the other groups, and the routed balance adds 128 pads instead of 264 (outline-5,
+not yet through the ECO rounds). B stays behind ``TOP_OUTLINE=compact`` until it passes every
+check that release 1.2 passes, and the released outline stays the default.
 
 Clocking
 --------
@@ -563,7 +565,9 @@ outline (run records outline-1 to outline-4):
   built every branch in the trace channel, so the bus registers' clock ran 100 um south and back
   up, and the routed latency of that group led every other by about 100 ps. The ``ctrl_clk``
   registers now get regions as the core's do, the pin's buffer stays at the pin, and a region
-  root farther than half a trunk step from it gets a chain (132, 132 and 209 ps before pads).
+  root farther than half a trunk step from it gets a chain, which runs round a partition in its
+  way through the logic column with its repeaters there (149, 150 and 290 ps before pads,
+  outline-5).
 - Registers under the tile row keep regions of their own. Placement draws sample registers up
   the channels between tiles, and a square that held them together with the strip's had its
   centre over a tile, where the tree builder could not stand its buffers: the leaf buffers then

@@ -125,7 +125,8 @@ A compact top outline (doc/plan.rst, Compact top outline) would take the top fro
 make, with a copy of the top's configuration holding its own feed points (outline-1 to
 outline-4). The latest trial passes DRC, LVS, the IR drop (0.697%), clock slew (18.9 ps) and
 slew at every pin, and misses setup at SS by 60.7 ps on a path from the framer's state to the
-strip, through clock skew left by the routed balance. It is not released; the released outline
+strip, through clock skew left by the routed balance; a planned clock chain since then routes
+as estimated (outline-5, not yet through the ECO rounds). It is not released; the released outline
 stays the default. Its review finding O1 (trace lane budgets) is settled in the plan without a
 new constraint file (doc/design_review.rst).
 
