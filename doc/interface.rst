@@ -666,12 +666,14 @@ reset. ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``ctrl_rst_n``
   their contents.
 - Control reset (``ctrl_rst_n``). The control registers take their reset values and a transfer in
   progress is abandoned. The core keeps running with its staged settings.
-- The control port accepts no transfer while either domain is in reset. If ``ctrl_rst_n`` is first
-  sampled high at control edge *q*, ``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` are high
-  from the control cycle after control edge *q* + 2, provided the core is out of reset, so the
-  first access can complete at control edge *q* + 3. After a core reset alone the port accepts
-  again from the second control edge after edge *r* + 2. A response already accepted is still
-  given during a core reset.
+- ``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` are low from the control cycle after the
+  first control edge at which either reset is seen. A transfer taken at that edge is abandoned in
+  a control reset and completed in a core reset, where a command in it is lost. A response already
+  accepted is still given during a core reset.
+- If ``ctrl_rst_n`` is first sampled high at control edge *q*, the three readies are high from the
+  control cycle after control edge *q* + 2, provided the core is out of reset, so the first access
+  can complete at control edge *q* + 3. After a core reset alone the port accepts again from the
+  second control edge after edge *r* + 2.
 - ``rdo_tvalid`` and ``res_tvalid`` are low during a core reset and the FFT port discards beats.
 
 Meeting requests

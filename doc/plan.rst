@@ -615,6 +615,12 @@ Resets
   and 8 ``ctrl_clk`` cycles of ``ctrl_rst_n``. It also gives what a reset of one domain alone
   does, and that the FFT port, which has no TREADY, discards beats during a core reset.
 - The control domain's synchronised reset serves the AXI4-Lite channels and the registers.
+- The channels learn of a core reset from the synchronised core reset together with the core's
+  running flag, sampled at each control edge into one register that masks the three readies and
+  every handshake. The running flag alone falls one ``clk`` edge after the core first samples its
+  reset, so when that edge is a control edge the port would take a transfer two edges into the
+  reset. The synchronised reset asserts asynchronously, and because one register decides both
+  channels, a late sample closes or keeps open the whole port and never splits a handshake.
 
 Power
 -----

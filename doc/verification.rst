@@ -114,7 +114,8 @@ ports but not how many register stages its assertion passes through:
    * - ``rdo_*`` and ``res_*``, core reset
      - 4, after which they must be zero until the reset ends
    * - ``ctl_awready``, ``ctl_wready``, ``ctl_arready``, core reset
-     - 8, after which they must be low until the port accepts again
+     - none when that edge is a control edge, else 1, after which they must be low until the
+       port accepts again
    * - every ``ctl_*`` output, control reset
      - 6
    * - ``ctl_rdata`` of a status register read accepted at these edges, core reset
@@ -146,12 +147,16 @@ Runs
        no gap, a one-cycle hole, missing ``fft_tlast`` without a gap, a one-beat spectrum, and
        ``enable`` 0. Every fault is followed by good spectra whose result must match.
    * - ``resets``
-     - 11,856
+     - 14,676
      - Resets: random inputs and then both resets at their minimum length, each reset alone and
        both together in mid-traffic and ending at beat 0, an AXI and an FFT access in the first
        cycle after each reset, and minimum-length resets of each kind at every cycle of a write
        and read (address and data together, address first, data first). A core reset whose
        first edge follows the decision of a frame's beat 127, while its last mark is in the strip.
+       Two core resets in sustained spectra, first sampled at a control edge and at the edge
+       between two, each with an apply and a read of SPECTRA presented in the control cycle after
+       the reset's first control edge and held until the port accepts again, and the settings
+       written before the reset then staged.
    * - ``reset_release``
      - 21,588
      - Core reset released at 30 offsets of a spectrum, among them the two that put the decision
@@ -221,7 +226,7 @@ Runs
        passes at *k* = 3. The generator checks the counts after every pass, among them the 5
        that reaches 0 on the fifth pass of the revision and stays 5 in the base.
 
-The first twelve runs are those of the sign-off bench. They hold 251,628 cycles and take about
+The first twelve runs are those of the sign-off bench. They hold 254,448 cycles and take about
 1.1 s together on the RTL in Verilator 5. A sign-off bench takes at most twelve runs, so
 ``decay``, ``decay_zero`` and ``fade_out`` run under make (see `Revision runs`_).
 
@@ -284,7 +289,7 @@ the ports, so these checks do not count there.
      - plan (Clocking)
 
 On the RTL ``make top-checks`` judged 3,853 quiet cycles in the idle run, 1,460 in ``clears`` and
-1,310 in ``phases``, and 13,088 average-bank clears in ``resets``. Each check was seen to fail on
+1,310 in ``phases``, and 14,112 average-bank clears in ``resets``. Each check was seen to fail on
 a copy of the RTL with a survivor's change (run record "Control mutants at the top").
 
 ``make survivors`` searches each control survivor of the command's draw for an input sequence that
@@ -443,8 +448,5 @@ the points marked as untested.
      - Bits 3:0 are clamped. Writes with bits 31:4 set are untested.
    * - Addresses that are not a multiple of 4
      - Unmapped. Untested.
-   * - Transfer pending at a core reset
-     - Accepted at the next control edge, since its ready comes from a register, and its
-       response is given during the reset.
    * - AXI master during a control reset
      - Valids low, and a transfer in progress is dropped.

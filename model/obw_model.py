@@ -8,9 +8,10 @@ SYNC, ARMED, RECEIVE, DROP = range(4)
 
 # Output groups are left uncompared for this many cycles after a reset's first edge. The release
 # of a reset is exact at the ports, but its assertion may pass through a few register stages.
+# The readies after a core reset are the exception: they are compared from the cycle after the
+# first control edge of the reset, since no port may accept a transfer while the core is in reset.
 INITIAL_SETTLE = 12
 CORE_SETTLE = 4
-CORE_READY_SETTLE = 8
 CONTROL_SETTLE = 6
 
 ENABLE_RESET = 1
@@ -346,7 +347,7 @@ class Top:
         if not self.core_resetting:
             if core.known:
                 self.rdo_settle = n + CORE_SETTLE
-                self.ready_settle = max(self.ready_settle or 0, n + CORE_READY_SETTLE)
+                self.ready_settle = max(self.ready_settle or 0, n + n % 2)     # first control edge
             else:
                 self.rdo_settle = n + INITIAL_SETTLE
                 self.ready_settle = max(self.ready_settle or 0, n + INITIAL_SETTLE)

@@ -202,6 +202,7 @@ module obw_top import obw_pkg::*; (
   obw_top_axil u_axil (
     .clk           (ctrl_clk),
     .rst_n         (control_reset_n),
+    .core_reset_n  (core_reset_n),
     .core_running  (core_running),
     .ctl_awvalid   (ctl_awvalid),
     .ctl_awready   (ctl_awready),

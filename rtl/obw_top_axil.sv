@@ -2,6 +2,7 @@
 module obw_top_axil import obw_pkg::*; (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     core_reset_n,
   input  logic                     core_running,
 
   input  logic                     ctl_awvalid,
@@ -30,8 +31,9 @@ module obw_top_axil import obw_pkg::*; (
   input  logic [31:0]              read_value
 );
 
-  // Every handshake output is a bit of its state register, and the OFF
-  // states keep the port closed until both domains are out of reset.
+  // Every handshake output is a bit of its state register, masked by
+  // core_open, and the OFF states keep the port closed until both domains
+  // are out of reset.
   typedef enum logic [4:0] {
     WRITE_OFF            = 5'b00000,
     WRITE_READY          = 5'b00011,
@@ -56,8 +58,24 @@ module obw_top_axil import obw_pkg::*; (
   logic [CTL_ADDR_BITS-1:0] held_address;
   logic [31:0]              held_data;
   logic [3:0]               held_strobe;
+  logic                     core_open;
   logic                     address_taken;
   logic                     data_taken;
+  logic                     read_taken;
+
+  // CORE OPEN
+  // core_running falls one clk edge after the core first samples its reset,
+  // too late when that edge is a control edge, so the synchronised reset is
+  // sampled here as well. Its assertion is asynchronous, and this one
+  // register gates every ready and every handshake, so a late sample cannot
+  // split a channel's handshake.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_open <= 1'b0;
+    end else begin
+      core_open <= core_running && core_reset_n;
+    end
+  end
 
   // WRITE STATE MACHINE
   assign address_taken = ctl_awvalid && ctl_awready;
@@ -72,15 +90,15 @@ module obw_top_axil import obw_pkg::*; (
         end
       end
       WRITE_READY: begin
-        if (ctl_awvalid && ctl_wvalid) begin
+        if (address_taken && data_taken) begin
           write_state_next = WRITE_RESPONSE;
-        end else if (ctl_awvalid) begin
+        end else if (address_taken) begin
           if (core_running) begin
             write_state_next = WRITE_ADDRESS;
           end else begin
             write_state_next = WRITE_ADDRESS_PAUSED;
           end
-        end else if (ctl_wvalid) begin
+        end else if (data_taken) begin
           if (core_running) begin
             write_state_next = WRITE_DATA;
           end else begin
@@ -91,14 +109,14 @@ module obw_top_axil import obw_pkg::*; (
         end
       end
       WRITE_ADDRESS: begin
-        if (ctl_wvalid) begin
+        if (data_taken) begin
           write_state_next = WRITE_RESPONSE;
         end else if (!core_running) begin
           write_state_next = WRITE_ADDRESS_PAUSED;
         end
       end
       WRITE_DATA: begin
-        if (ctl_awvalid) begin
+        if (address_taken) begin
           write_state_next = WRITE_RESPONSE;
         end else if (!core_running) begin
           write_state_next = WRITE_DATA_PAUSED;
@@ -137,8 +155,8 @@ module obw_top_axil import obw_pkg::*; (
     end
   end
 
-  assign ctl_awready = write_state[0];
-  assign ctl_wready = write_state[1];
+  assign ctl_awready = write_state[0] && core_open;
+  assign ctl_wready = write_state[1] && core_open;
   assign ctl_bvalid = write_state[2];
   assign ctl_bresp = 2'b00;
 
@@ -159,14 +177,16 @@ module obw_top_axil import obw_pkg::*; (
     end
   end
 
-  assign write_enable = ((write_state == WRITE_READY) && ctl_awvalid && ctl_wvalid)
-                     || ((write_state == WRITE_ADDRESS) && ctl_wvalid)
-                     || ((write_state == WRITE_DATA) && ctl_awvalid);
+  assign write_enable = ((write_state == WRITE_READY) && address_taken && data_taken)
+                     || ((write_state == WRITE_ADDRESS) && data_taken)
+                     || ((write_state == WRITE_DATA) && address_taken);
   assign write_address = (write_state == WRITE_ADDRESS) ? held_address : ctl_awaddr;
   assign write_data = (write_state == WRITE_DATA) ? held_data : ctl_wdata;
   assign write_strobe = (write_state == WRITE_DATA) ? held_strobe : ctl_wstrb;
 
   // READ STATE MACHINE
+  assign read_taken = ctl_arvalid && ctl_arready;
+
   always_comb begin
     read_state_next = read_state;
     case (read_state)
@@ -176,7 +196,7 @@ module obw_top_axil import obw_pkg::*; (
         end
       end
       READ_READY: begin
-        if (ctl_arvalid) begin
+        if (read_taken) begin
           read_state_next = READ_RESPONSE;
         end else if (!core_running) begin
           read_state_next = READ_OFF;
@@ -205,7 +225,7 @@ module obw_top_axil import obw_pkg::*; (
     end
   end
 
-  assign ctl_arready = read_state[0];
+  assign ctl_arready = read_state[0] && core_open;
   assign ctl_rvalid = read_state[1];
   assign ctl_rresp = 2'b00;
   assign read_address = ctl_araddr;
@@ -214,7 +234,7 @@ module obw_top_axil import obw_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_rdata <= '0;
-    end else if (read_state == READ_READY && ctl_arvalid) begin
+    end else if (read_state == READ_READY && read_taken) begin
       ctl_rdata <= read_value;
     end else if (read_state == READ_RESPONSE && ctl_rready) begin
       ctl_rdata <= '0;

@@ -43,3 +43,4 @@ release-3,892bc53,all,sign-off --release on clean-8's build,,,,,,,,tile searcher
 outline-3,b6a950f,top,final (TOP_OUTLINE=compact; routed and three ECO rounds; trial outside make),-6.9,,4.7,,0,,59932.9,arrangement B routed with 0 router violations; clock latency 520.7 ps at SS against 372.2 released; worst path a control-port input to u_axil.ctl_rdata
 outline-4,4867a20,top,"final (TOP_OUTLINE=compact; ctrl_clk regions, strip regions, slew ratio and routing keep-out; trial outside make; sign-off on a copy of the configuration)",-60.7,-966.2,1.1,0,0,16859,59932.9,sign-off 26 pass; fails slack (setup -60.7 ps u_framer.state to u_strip.sample_q: 86 ps of clock skew after the routed balance followed a ctrl_clk region routed 80 ps late) and mutants; clock slew 18.9 ps and pin slew pass (outline-3 failed both); IR 0.697%; outline 62806.4 um2
 outline-5,49f3856,top,ECO round 1 balance (TOP_OUTLINE=compact; ctrl_clk chain through the logic column; trial outside make; not finished),-9.3,,-17.1,0,0,,59932.9,"detailed route 0 violations; routed groups 360.8-434.8 ps at SS (ctrl_clk region in the trace channel 400.6 ps against 522.3 in outline-4); 128 routed pads against 264; ECO rounds, final and sign-off not run"
+reset-port-1,f054e87,top,bench (RTL before the control port fix; new cases),,,,,,,,resets and reset_release FAIL: ctl_awready/ctl_wready/ctl_arready high in the cycles after a core reset first seen at a control edge; the fix (core_open) passes every run

@@ -706,6 +706,8 @@ def case_resets():
     # mark is still in the strip
     case.core_reset(begins[-4] + 129)
 
+    held = held_over_resets(case, spectra, begins[-1] + 420)
+
     def program(bus):
         yield from bus.until(76)
         yield from bus.read(REG["SCALE"])
@@ -732,9 +734,68 @@ def case_resets():
         yield from bus.until(begins[-1] + 100)
         yield from bus.status()
 
+        yield from held_transfers(bus, held)
+
     case.program(program(case.bus))
-    case.run(begins[-1] + 420)
+    case.run(case.cursor + 260)
     return case
+
+
+def held_over_resets(case, spectra, start):
+    """Two core resets in sustained spectra for held_transfers. The first is first sampled at a
+    control edge, the second at the clk edge between two control edges."""
+    held = []
+    for parity, setting in ((0, dict(reference=150, scale=0x28, decay=3, share=50000, band=(60, 420))),
+                            (1, dict(reference=80, scale=0x30, decay=2, share=40000, band=(30, 480)))):
+        phase = sustained(case, spectra, 8, start=start)
+        start = None
+        reset = phase[1] + 60
+        reset += (reset - parity) % 2
+        case.core_reset(reset)
+
+        # First control edge of the reset, and the edge at which the port accepts again
+        edge = reset + reset % 2
+        running = reset + 16 + 2
+        opened = running + 4 - running % 2
+        held.append((phase, edge, opened, setting))
+        case.watch[edge + 1] = presented(case.bus)
+        case.watch[opened + 1] = staged_as(setting)
+    return held
+
+
+def held_transfers(bus, held):
+    """Settings written before each core reset, then an apply and a read of SPECTRA presented in
+    the control cycle after the reset's first control edge. Both must wait for the port to open
+    after the reset, and the apply must then stage the settings."""
+    for phase, edge, opened, setting in held:
+        yield from bus.until(phase[0] + 10)
+        yield from bus.settings(**setting)
+        yield from bus.until(edge + 1)
+        written = []
+        taken = []
+        yield from bus.together(bus.command(APPLY, done=written), bus.read(REG["SPECTRA"], done=taken))
+        assert written == taken == [opened], "apply at %s and read at %s, not %d" % (written, taken, opened)
+        yield from bus.read(REG["BAND"])
+        yield from bus.until(phase[-1] + 100)
+        yield from bus.status()
+
+
+def presented(bus):
+    def check(model):
+        cycle = model.cycle - 1
+        assert bus.awvalid and bus.wvalid and bus.arvalid, "transfers not presented at cycle %d" % cycle
+    return check
+
+
+def staged_as(setting):
+    def check(model):
+        staged = model.core.staged
+        for name, value in setting.items():
+            if name == "band":
+                assert (staged.band_low, staged.band_high) == value, (name, staged.band_low, staged.band_high)
+            else:
+                assert getattr(staged, name) == value, (name, getattr(staged, name), value)
+    return check
 
 
 def case_reset_release():
