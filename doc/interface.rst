@@ -171,7 +171,7 @@ In RECEIVE and DROP the framer counts beats. The spectrum ends as follows:
    * - beat 127 without ``fft_tlast``
      - SYNC
      - malformed
-   * - beat *c* < 127 with ``fft_tlast``
+   * - beat *c* < 127 with ``fft_tlast`` (beat 0 included)
      - ARMED
      - malformed
    * - ``fft_tvalid`` low before beat 127
@@ -186,7 +186,9 @@ discarded in SYNC. A cycle with ``fft_tvalid`` low is a boundary, so the first c
 after reset, after a clear or after silence is accepted.
 
 A clear that starts while the framer is in RECEIVE aborts the spectrum. Its later beats are
-dropped in DROP and ``dropped`` counts it once.
+dropped in DROP and ``dropped`` counts it once, at edge *F*. When *F* is the decision edge of the
+spectrum's ending beat or ending cycle, the clear wins over the table above, so ``dropped``
+counts the spectrum and ``spectra`` and ``malformed`` do not.
 
 Slots and sequencing
 --------------------
@@ -211,8 +213,9 @@ A clear runs for CLEAR_SLOTS consecutive decision edges, *F* to *F* + 127, with 
 edge *F* + *a*. At edge *F* the sweep position returns to word 0, the sweep credits are
 withdrawn, the averaging window restarts, ``clear_done`` falls, and the slot of edge *F* carries
 an abandon mark. ``clear_done`` rises at edge *F* + 128. A clear command during a clear starts it
-again from word 0. A clear runs after every core reset (the power-on clear) and on each clear
-command.
+again from word 0. A clear whose *F* is the edge at which the running one would end (its
+*F* + 128) also starts, and ``clear_done`` stays low. A clear runs after every core reset (the
+power-on clear) and on each clear command.
 
 Tile function
 -------------
@@ -417,8 +420,8 @@ position 0.
 A sweep slot issues at a decision edge when all of these hold in the cycle before it:
 
 - no bin slot and no clear slot takes the edge,
-- the sweep credit count is above zero (each good spectrum sets it to SWEEP_CREDITS, and each sweep
-  slot takes one),
+- the sweep credit count is above zero (each good spectrum sets it to SWEEP_CREDITS (32), and each
+  sweep slot takes one),
 - occupancy + in flight < READOUT_FIFO_DEPTH, where occupancy is the number of words in the readout
   FIFO and in flight is the number of sweep slots issued whose FIFO write edge has not passed.
 
@@ -475,7 +478,7 @@ A result is two beats. Beat 0 is registered at the searcher's output SEARCH_LATE
 searcher captures the last mark, and beat 1 one edge later. Each beat reaches the results FIFO two
 edges after it leaves the searcher. A result is admitted only when the FIFO has room for both beats
 (occupancy at most RESULT_FIFO_DEPTH - 2 in the cycle before beat 0 is written); otherwise both
-beats are dropped and ``lost`` counts it.
+beats are dropped and ``lost`` counts it at the edge at which beat 0 would have been written.
 
 .. list-table::
    :header-rows: 1
@@ -529,11 +532,15 @@ Write and read channels
 
 The write side accepts the address and the data in either order or together. The register is
 written at the control edge at which the second of them is accepted (the write edge), and
-``ctl_bvalid`` rises after it. ``ctl_awready`` and ``ctl_wready`` stay low from that edge until the
-response has been taken. The read side accepts an address when no read response is pending,
-captures the register at that control edge, and raises ``ctl_rvalid`` after it. A read and a write
-can be accepted at the same control edge. The read then returns the value before the write. Reads
-of unmapped addresses return zero and writes to them are ignored. ``ctl_wstrb`` selects bytes.
+``ctl_bvalid`` is high from the control cycle after it. ``ctl_awready`` and ``ctl_wready`` stay low
+from that edge until the response has been taken. After the address alone ``ctl_awready`` is low
+until the response has been taken, and ``ctl_wready`` likewise after the data alone. The read side
+accepts an address when no read response is pending, captures the register at that control edge,
+and raises ``ctl_rvalid`` from the control cycle after it. The readies are high again from the
+control cycle after the response is taken, both domains being out of reset. A read and a write
+can be accepted at the same control edge. The read then returns the value before the write. An
+address that is not a multiple of 4 is unmapped. Reads of unmapped addresses return zero and
+writes to them are ignored. ``ctl_wstrb`` selects bytes.
 
 Registers
 ~~~~~~~~~
@@ -578,7 +585,8 @@ Settings registers hold what was written. They take effect only through an apply
      - AVERAGE
      - 3:0
      - 0
-     - *m*, window of 2 :sup:`m` spectra; a written value above 8 is stored as 8
+     - *m*, window of 2 :sup:`m` spectra; bits 3:0 above 8 are stored as 8, and bits 31:4 are
+       ignored
    * - 0x18
      - SHARE
      - 15:0
@@ -620,8 +628,9 @@ Settings registers hold what was written. They take effect only through an apply
      - 0x4F425701
      - design identifier, read only
 
-The status registers live in the core domain and are reset by ``rst_n``. A read captures the value
-that they hold in the cycle ending at its control edge.
+Bits outside the listed fields read as zero and are ignored on writes. The status registers live
+in the core domain and are reset by ``rst_n``. A read captures the value that they hold in the
+cycle ending at its control edge.
 
 Commands and settings
 ~~~~~~~~~~~~~~~~~~~~~
@@ -660,9 +669,10 @@ reset. ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``ctrl_rst_n``
 ``ctrl_clk`` cycles.
 
 - Core reset (``rst_n``). If ``rst_n`` is first sampled high at edge *r*, the core logic works
-  from edge *r* + 2, and the power-on clear runs with *F* = *r* + 2. The framer starts in SYNC, the
-  staged settings take their reset values, the counters and FIFOs are emptied and the sweep
-  restarts at word 0. Words and results inside the core are lost. The control registers keep
+  from edge *r* + 2, and the power-on clear runs with *F* = *r* + 2. Beats on ``fft_*`` up to
+  cycle *r* + 1 are discarded, so the decision at edge *r* + 2 sees a boundary. The framer starts
+  in SYNC, the staged settings take their reset values, the counters and FIFOs are emptied and the
+  sweep restarts at word 0. Words and results inside the core are lost. The control registers keep
   their contents.
 - Control reset (``ctrl_rst_n``). The control registers take their reset values and a transfer in
   progress is abandoned. The core keeps running with its staged settings.
@@ -674,7 +684,11 @@ reset. ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``ctrl_rst_n``
   control cycle after control edge *q* + 2, provided the core is out of reset, so the first access
   can complete at control edge *q* + 3. After a core reset alone the port accepts again from the
   second control edge after edge *r* + 2.
-- ``rdo_tvalid`` and ``res_tvalid`` are low during a core reset and the FFT port discards beats.
+- ``rdo_tvalid`` and ``res_tvalid`` are low from the cycle after the second ``clk`` edge of a core
+  reset (a word or result beat can still leave at that edge), and the status registers take their
+  reset values at its first edge. The FFT port discards beats during a core reset.
+- A core reset can cut the readout stream inside a row and the results stream after beat 0 of a
+  result, so their receivers take ``rst_n`` as their reset.
 
 Meeting requests
 ----------------

@@ -176,10 +176,11 @@ Readout FIFO depth
 
 A sweep slot issued at edge *s* writes its word into the readout FIFO at edge *s* + 14: three strip
 registers, nine tile stages, the top's capture register and the FIFO write. The sweep issues when
-occupancy + in flight < depth. With ``rdo_tready`` high, a sweep every cycle keeps 13 words in
-flight and one in the FIFO when the next decision is made, so a depth of 15 is the least that
-sustains one word a cycle. We use 16 (READOUT_FIFO_DEPTH), which gives 32 words after each spectrum
-and two spectra per amplitude row.
+occupancy + in flight < depth. A slot whose write edge is the decision edge itself still counts as
+in flight, so with ``rdo_tready`` high a sweep every cycle keeps 14 words in flight and one in the
+FIFO when the next decision is made, and a depth of 16 is the least that sustains one word a
+cycle. READOUT_FIFO_DEPTH is 16, which gives 32 words after each spectrum and two spectra per
+amplitude row.
 
 Results
 ~~~~~~~

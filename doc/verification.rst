@@ -414,8 +414,9 @@ all three runs failed on ``rdo_tdata``. The first mismatches were all-zero words
 Model choices
 -------------
 
-Where the specification leaves room, the model takes the choices below, and the cases keep clear of
-the points marked as untested.
+Where the specification leaves room, the model takes the choices below. No case was written for
+three rules of the specification: a clear whose *F* is the decision edge that ends a spectrum, a
+write of AVERAGE with bits 31:4 set, and an access to an address that is not a multiple of 4.
 
 .. list-table::
    :header-rows: 1
@@ -423,30 +424,14 @@ the points marked as untested.
 
    * - point
      - choice
-   * - FFT input register during a core reset
-     - Reset with every other register, so beats in cycles *r* and *r* + 1 are discarded and the
-       decision at edge *r* + 2 sees ``fft_tvalid`` low.
-   * - Clear starting in RECEIVE
-     - The beat of edge *F* is dropped and ``dropped`` counts at edge *F*. A malformation on edge
-       *F* itself is untested.
    * - Beat that ends a malformed spectrum
      - A bin slot with the abandon mark. A malformation by ``fft_tvalid`` low puts the mark on the
        slot of that edge.
-   * - One-beat spectrum (beat 0 with ``fft_tlast``)
-     - Accepted, then malformed at count 0.
    * - First and last marks
      - Only on slots of the last spectrum of a window.
    * - Frame number
      - 0 for the first result after a core reset. Frames whose result is lost still count.
-   * - ``lost``
-     - Counts at the edge at which beat 0 would have been written.
    * - In-flight sweep words
      - A word whose write edge is the current edge still counts as in flight.
-   * - ``ctl_awready`` after the address alone
-     - Low until the response is taken, and ``ctl_wready`` likewise after the data alone.
-   * - AVERAGE written above 8
-     - Bits 3:0 are clamped. Writes with bits 31:4 set are untested.
-   * - Addresses that are not a multiple of 4
-     - Unmapped. Untested.
    * - AXI master during a control reset
      - Valids low, and a transfer in progress is dropped.
