@@ -324,6 +324,9 @@ other checks. In closure-3 the timing and clock checks failed only because their
 were no longer needed, and in closure-4 they pass. The revision's top has had no ``top-eco``
 sign-off yet, and the rows that wait for it say so.
 
+C13 was found later, by working the control port's readies through a core reset that starts at a
+control edge, and is fixed in the RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 30 30
@@ -469,6 +472,17 @@ sign-off yet, and the rows that wait for it say so.
      - closure-2's clock tree stage (groups 81 to 398 ps before the pads). closure-3's routed
        groups, padded in its first ECO round, lay between 379.4 and 419.4 ps at SS. A build with a
        shorter strip spine has not been made.
+   * - C13
+     - A core reset first sampled at a control edge left ``ctl_awready``, ``ctl_wready`` and
+       ``ctl_arready`` high for two more ``clk`` cycles, since the channel machines learned of the
+       reset from ``core_running``, which they read one control edge late. A write of COMMAND
+       and a read presented there were taken inside the reset, and the apply was lost.
+     - The interface specification (Resets) states from which cycle the readies are low. The
+       channels sample the synchronised core reset with ``core_running`` into one register that
+       masks the readies (plan, Resets).
+     - ``resets`` (two core resets, first sampled at a control edge and between two, with an
+       apply and a read held over each) and ``reset_release``, which both fail on the RTL
+       before the change (run record reset-port-1).
 
 Mutant survivors at the top
 ---------------------------

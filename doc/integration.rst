@@ -43,6 +43,8 @@ Resets
   synchroniser inside the block. ``rst_n`` must stay low for at least 16 ``clk`` cycles and
   ``ctrl_rst_n`` for at least 8 ``ctrl_clk`` cycles, with both clocks running.
 - Either reset can be applied alone. The other domain keeps running.
+- The receivers of ``rdo_*`` and ``res_*`` take ``rst_n`` as their reset, because a core reset
+  can cut either stream (interface specification, Resets).
 
 Test
 ----
