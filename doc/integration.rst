@@ -60,16 +60,16 @@ Power
 
 - The block's supply pins are M7 straps of VDD and VSS, a pair every 5.4 um. M8 and M9 belong to
   the chip.
-- The block draws 96.5 mW at TT in the base and 96.7 mW in the fade-to-zero revision, about
-  138 mA per rail at 0.7 V, or 1.0 W/mm2 over its 462 x 207 um box (run records sram-power-1 and clean-8).
+- The block draws 96.6 mW at TT in the base and 96.7 mW in the fade-to-zero revision, about
+  138 mA per rail at 0.7 V, or 1.0 W/mm2 over its 462 x 207 um box (run record clean-9).
   Each tile draws 18.6 mW, the searcher 13.4 mW and the top's own cells 8.7 mW.
 - The chip runs an M8 mesh over the block: an M8 strap of each net every 10.8 um, crossing every
   M7 strap of that net with a via. signoff/top.toml lists these crossings as the top's feed
   points (written by flow/power_sources.py from the top's M7 straps).
 - The static drop budget is 3% per rail, of which 2% is taken inside the top and 1% inside each
-  partition. With the feeds above, the top's own drop check reads 0.36% (VDD) and 0.44% (VSS). With M8
-  every 21.6 um it reads 0.37% and 0.45%, and every 43.2 um 0.86% and 0.84% (sram-power-1), so
-  a chip mesh of up to 43.2 um keeps the top within its share at this power. The 10.8 um mesh
+  partition. With the feeds above, the top's own drop check reads 0.85% (VDD) and 0.78% (VSS). With
+  M8 every 21.6 um it reads 0.89% and 0.82%, and every 43.2 um 0.94% and 1.06% (clean-9), so a
+  chip mesh of up to 43.2 um keeps the top within its share at this power. The 10.8 um mesh
   was set when the SRAM macros were counted twice (about 450 mA per rail), and it is the pitch
   that the block is signed off with.
 

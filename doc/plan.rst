@@ -641,7 +641,7 @@ Power
 - At TT a tile draws 18.6 mW, 13.5 mW of it in its nine register files, and the searcher 13.4 mW,
   8.0 mW of it in its eight SRAMs. With 8.7 mW in the top's own cells, the whole top draws
   96.5 mW, or 138 mA per rail at 0.7 V, over 0.096 mm2 (sram-power-1, and the same in
-  clean-8). A tile's pins carry 26.6 mA and the searcher's 19.1 mA. The macros' 62 mW rest on
+  clean-8; 96.6 mW with the top laid out again in clean-9). A tile's pins carry 26.6 mA and the searcher's 19.1 mA. The macros' 62 mW rest on
   the figures above rather than on characterised models, so every power and drop figure is an
   estimate.
 - The grid was sized when the macros were still counted twice, at about 450 mA per rail. With
@@ -651,8 +651,10 @@ Power
   in closure-1), so the denser straps cost no routing.
 - At the corrected power the same grid reads 0.36% (VDD) and 0.44% (VSS) with M8 every
   10.8 um, and 0.37% and 0.45% with M8 every 21.6 um, against the 2.0% share (sram-power-1).
-  The worst node is now on the top's own M1 rails in the strip, not at a partition's pins. The
-  grid is kept as it is, so it holds the top's share with a margin of about 4.5 times.
+  The worst node is now on the top's own M1 rails in the strip, not at a partition's pins. On
+  the top laid out again in clean-9 it reads 0.85% and 0.78% with M8 every 10.8 um, and 0.94% and
+  1.06% with M8 every 43.2 um. The grid is kept as it is, so it holds the top's share with a
+  margin of about twice the drop.
 
 State machines
 --------------
@@ -688,6 +690,11 @@ the searcher ties to zero (bits 63:57 and 127:112, reserved in both beats) and n
 crossing entry for them. A review of the top found that these flops serve no function, so the
 top now drives those bits as constants and stores 106 bits a beat in its results FIFO. The ports'
 behaviour is unchanged, and the searcher's RTL and layout stay as they were.
+
+A second change in the top, at commit dc897c7, closes the control port from the first control
+edge of a core reset (design review C13, run record reset-port-1). It adds one register to the
+AXI4-Lite slave, and the top is laid out again in both revisions from it (clean-9). The tile and
+the searcher do not change.
 
 
 Fade-to-zero revision

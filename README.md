@@ -9,30 +9,33 @@ placed four times), the searcher (`obw_searcher`) and the top (`obw_top`), with 
 It ships in two revisions: the base, and the fade-to-zero revision, whose sweeps take every count
 down to zero (doc/interface.rst, Revisions).
 
-![Top level after routing (closure-5)](doc/images/top_routed.png)
+![Top level after routing (clean-9)](doc/images/top_routed.png)
 
 ## Status
 
 - **Signed off** (SIGNOFF PASS): the base tile and the searcher (signoff-2, repeated from clean
-  checkouts in clean-1, clean-3 and clean-5 to clean-8), and the fade-to-zero tile (eco-1, clean-3
-  and clean-5 to clean-8: 144 cells added, none moved, loop slack +97.4 ps). All three pass the
-  release bars (`signoff run --release`, release-3).
-- **Not signed off**: the top, in both revisions. The best routed top (closure-5, rebuilt by
-  `make signoff` in clean-5 to clean-8 with the same figures) passes DRC, LVS, equivalence,
-  gate-level simulation, setup and hold at SS and FF (+37.1 ps and +4.9 ps), slew, capacitance
-  and fanout, the clock and port-skew checks, the supply grid and the static IR drop (0.7457% and
-  0.7131% by the command, 0.36% and 0.44% by the project's own check), and every one of the
-  project's own scripts. It misses the control-mutant bar (12 of 20 against 14), which three
-  different attempts have not met (below). The command ends SIGNOFF OPEN for the top and for the
-  fade-to-zero top, which is the same database with the revision's tile: every check that fails
-  stands on a pending row, and a release run fails on them (release-3).
-- **Release 1.2** is commit 892bc53, which clean-8 built from a clean checkout, with release-3
-  its release runs. It hands over both revisions with every macro counted at the requirements'
-  power (below). The commits after it add run records and documents, reword two pending rows,
-  and add the outline measure (`make signoff-outline`) and the compact top outline behind
-  `TOP_OUTLINE=compact`, which is not the default and not released. **Release 1.1** was commit
-  c13ccc1, built by clean-7 (8c2ed89), and **release 1.0** commit b7edce1. Releases are named by
-  commit; the repository carries no tags.
+  checkouts in clean-1, clean-3 and clean-5 to clean-9), and the fade-to-zero tile (eco-1, clean-3
+  and clean-5 to clean-9: 144 cells added, none moved, loop slack +97.4 ps). All three pass the
+  release bars (`signoff run --release`, release-3 and release-4).
+- **Not signed off**: the top, in both revisions. The top of clean-9, laid out from the RTL with
+  the control port's reset fix, passes DRC, LVS, equivalence, gate-level simulation, setup and
+  hold at SS and FF (+31.5 ps and +1.6 ps), slew, capacitance and fanout, the clock and
+  port-skew checks, the supply grid and the static IR drop (0.7457% and 0.7131% by the command,
+  0.85% and 0.78% by the project's own check), and every one of the project's own scripts. It
+  misses the control-mutant bar (12 of 20 against 14), which three different attempts have not
+  met (below). The command ends SIGNOFF OPEN for the top and for the fade-to-zero top, which is
+  the same database with the revision's tile: every check that fails stands on a pending row,
+  and a release run fails on them (release-4).
+- **Release 1.2.1** is commit 494c58a, which clean-9 built from a clean checkout, with release-4
+  its release runs. The control port now takes no transfer after the first control edge of a core
+  reset (doc/interface.rst, Resets, and run record reset-port-1). The tile, the searcher and the
+  revision's tile are release 1.2's layouts byte for byte, and the top is laid out again in both
+  revisions. Against release 1.2 it also holds the outline measure (`make signoff-outline`) and
+  the compact top outline behind `TOP_OUTLINE=compact`, which is not the default and not
+  released. The commits after it add run records and documents. **Release 1.2** was commit
+  892bc53 (clean-8, release-3), which first counted every macro at the requirements' power
+  (below), **release 1.1** commit c13ccc1, built by clean-7 (8c2ed89), and **release 1.0** commit
+  b7edce1. Releases are named by commit; the repository carries no tags.
 - The hand-off views of every level and both revisions come from `make handoff`
   (doc/integration.rst, Views).
 
@@ -56,47 +59,51 @@ and GDS of clean-8 against clean-7).
 | partitions' IR drop by the command | tile 0.37%, searcher 0.35% | the same |
 
 The macro figures are the requirements' and not characterised, so every power and drop figure is
-an estimate.
+an estimate. Release 1.2.1's new top draws 96.57 mW (fade-to-zero 96.72 mW) and reads the same
+drop by the command. The own check reads 0.85% and 0.78% on its layout, with the worst node on a
+top M1 rail under the strip (clean-9).
 
 ## Targets and results
 
 Each figure names the run in runs/ that made it: signoff-2 (47dc714), clean-1 (64a570e), eco-1
 (e352bbd), clean-3 (292e3bd), closure-5 (5c334d4, the top's flow in a build folder of its own),
 clean-5 (bc176f8), clean-6 (0a9e8af), clean-7 (8c2ed89), sram-power-1 (072864c, the sign-off
-runs on clean-7's databases at the corrected SRAM power) and clean-8 (892bc53). clean-5 to
-clean-8 ran `make signoff` from clean checkouts, and their figures for every level equal those
-named here, apart from the power and drop figures, which changed with the SRAM power at
-sram-power-1.
+runs on clean-7's databases at the corrected SRAM power), clean-8 (892bc53), reset-port-1
+(dc897c7) and clean-9 (494c58a). clean-5 to clean-9 ran `make signoff` from clean checkouts. The
+partitions' figures are the same in all of them, apart from the power and drop figures, which
+changed with the SRAM power at sram-power-1. The top's figures are clean-9's, whose RTL holds the
+control port's reset fix; clean-5 to clean-8 rebuilt closure-5's top (setup +37.1 ps, hold
++4.9 ps).
 
 | target | requirement | base | fade-to-zero | run |
 |---|---|---|---|---|
-| function at every port against the reference model | cycle-exact | every bench run passes at every level | every run passes, RTL and ECO netlist | `make check`; closure-5; eco-1 |
+| function at every port against the reference model | cycle-exact | every bench run passes at every level | every run passes, RTL and ECO netlist | `make check`; reset-port-1; clean-9; eco-1 |
 | sweep rate | 2 spectra per amplitude row | 2 | 2 | bench, `workload` |
 | result latency | before the next frame ends (159 cycles) | 122 cycles | 122 cycles | bench, `workload` |
 | lost counts | 0 | 0 | 0 | bench, `workload` |
-| core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz | setup +144.3 ps tile, +43.5 ps searcher, +37.1 ps top | +97.4 ps tile | signoff-2, eco-1, closure-5 |
-| hold at SS and FF | met | +10.6 ps tile, +9.8 ps searcher, +4.9 ps (FF) top | +10.6 ps tile | signoff-2, eco-1, closure-5 |
-| slew at every pin, partitions' pins included | at most 320 ps | met at every level | met (tile) | signoff-2, eco-1, closure-5 |
-| flat timing across the hierarchy | met at SS and FF | setup +37.1 ps, hold +4.9 ps (FF), both modes | the same | closure-5, clean-7 (own script) |
+| core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz | setup +144.3 ps tile, +43.5 ps searcher, +31.5 ps top | +97.4 ps tile | signoff-2, eco-1, clean-9 |
+| hold at SS and FF | met | +10.6 ps tile, +9.8 ps searcher, +1.6 ps (FF) top | +10.6 ps tile | signoff-2, eco-1, clean-9 |
+| slew at every pin, partitions' pins included | at most 320 ps | met at every level | met (tile) | signoff-2, eco-1, clean-9 |
+| flat timing across the hierarchy | met at SS and FF | setup +31.5 ps, hold +1.6 ps (FF), both modes | the same | clean-9 (own script) |
 | density loop slack at SS | one cycle, no exception | +176.1 ps | +97.4 ps | signoff-2, eco-1 |
 | fade-to-zero ECO size | at most 150 cells added, 400 moved a tile | - | 144 added, 0 moved | eco-1 |
 | tile outline | about 1.4:1, 54% | 95.63 x 68.31 um, 53.5% | the same | clean-1, eco-1 |
 | searcher outline | about 1.2:1, 52% | 104.65 x 87.21 um, 51.2% | the same block | clean-1 |
-| channels between partitions | at most 12 um | 11.61 um widest | the same layout | closure-5 (own script) |
-| placed cells | about 108,000 | 91,446 and 44 macros; plan corrected | 91,986 and 44 macros | closure-5, clean-7 (own script) |
-| SLVT share | at most 28% of cells | 10.0% | 10.4% | closure-5, clean-7 (own script) |
-| static IR drop | 3% per rail (1% a partition, 2% the top), 1.5 mW per 1R1W macro, 1.0 mW per single-port macro | tile 0.37%, searcher 0.35%; top 0.7457% (VDD) and 0.7131% (VSS) by the command, 0.36% and 0.44% by the own check | tile 0.37%; top 0.7471% and 0.7146% by the command, 0.36% and 0.44% by the own check | signoff-2, sram-power-1, clean-8 |
-| power at TT, estimate | - | tile 18.63 mW, searcher 13.35 mW, top 96.53 mW | tile 18.67 mW, top 96.68 mW | sram-power-1, clean-8 |
-| idle standard-cell power | at most 15% of full load | 7.5% at TT | 7.5% at TT | closure-5, clean-7 (own script) |
-| clock skew, top against partitions | at most 100 ps | 49.7 ps at SS, 36.3 ps at FF | 49.9 ps at SS, 36.3 ps at FF | closure-5, clean-7 (own script) |
-| port skew | within 50 ps of the mean | 14.3 ps at SS | the same tree | closure-5 |
-| scan chains | shift clean at every level | 30 top chains, 4 a tile, 4 in the searcher: 0 bits lost | the same | closure-5, clean-7 (own script) |
+| channels between partitions | at most 12 um | 11.61 um widest | the same layout | clean-9 (own script) |
+| placed cells | about 108,000 | 91,477 and 44 macros; plan corrected | 92,017 and 44 macros | clean-9 (own script) |
+| SLVT share | at most 28% of cells | 10.0% | 10.4% | clean-9 (own script) |
+| static IR drop | 3% per rail (1% a partition, 2% the top), 1.5 mW per 1R1W macro, 1.0 mW per single-port macro | tile 0.37%, searcher 0.35%; top 0.7457% (VDD) and 0.7131% (VSS) by the command, 0.85% and 0.78% by the own check | tile 0.37%; top 0.7471% and 0.7146% by the command, 0.85% and 0.78% by the own check | signoff-2, sram-power-1, clean-9 |
+| power at TT, estimate | - | tile 18.63 mW, searcher 13.35 mW, top 96.57 mW | tile 18.67 mW, top 96.72 mW | sram-power-1, clean-9 |
+| idle standard-cell power | at most 15% of full load | 7.4% at TT | 7.4% at TT | clean-9 (own script) |
+| clock skew, top against partitions | at most 100 ps | 43.0 ps at SS, 43.9 ps at FF | 43.0 ps at SS, 43.9 ps at FF | clean-9 (own script) |
+| port skew | within 50 ps of the mean | 17.7 ps at SS | the same tree | clean-9 |
+| scan chains | shift clean at every level | 30 top chains, 4 a tile, 4 in the searcher: 0 bits lost | the same | clean-9 (own script) |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure:
 
-- Control mutants at the top: 12 of 20 caught against a bar of 14 (closure-5, clean-6 to clean-8).
+- Control mutants at the top: 12 of 20 caught against a bar of 14 (closure-5, clean-6 to clean-9).
   Three different attempts have not met the bar. Tests at the ports caught none of the eight
   survivors (mutants-1). `make top-checks` catches 6 of them inside the top, but the command's
   benches compare ports only, on a flattened netlist. `make survivors` searched each survivor
@@ -131,7 +138,7 @@ stays the default. Its review finding O1 (trace lane budgets) is settled in the 
 new constraint file (doc/design_review.rst).
 
 The command checks no slew at the top's own ports, since no Liberty limit applies there. The
-top's ECO rounds hold the ports to 320 ps as well (closure-5 ends with none over).
+top's ECO rounds hold the ports to 320 ps as well (clean-9 ends with none over).
 
 ## Building and checking
 
@@ -153,9 +160,10 @@ Icarus Verilog 13 and KLayout on the path, and the ASAP7 platform of OpenROAD-fl
   `make -j2 signoff THREADS=4`, 2 h 48 min) both revisions' flows and views took 1 h 39 min,
   the sign-off runs (scripts/signoff_levels.sh) 40 min with the three partitions side by side
   and then the two tops side by side, since a top's run reads its partitions' reports, the own
-  scripts of both revisions 28 min and the gate-level runs 3 min.
+  scripts of both revisions 28 min and the gate-level runs 3 min. clean-9 took 3 h 38 min on a
+  machine shared with a second build and the release runs.
 - `make handoff` gathers both revisions' views into `build/handoff`, with a SHA256SUMS file
-  (clean-8: 54 views and the loop slack record; their sums are in runs/clean-8-handoff.sha256).
+  (clean-9: 54 views and the loop slack record; their sums are in runs/clean-9-handoff.sha256).
 - `make place`, `make final-LEVEL`, `make views`, `make eco-tile` and `make views-eco` stop at a
   stage. Each stage saves a database and reruns only when the content of its inputs changes.
 - `TOP_OUTLINE=compact` selects the compact top outline of the plan, which is in trial
@@ -171,8 +179,8 @@ Icarus Verilog 13 and KLayout on the path, and the ASAP7 platform of OpenROAD-fl
 - `python3 tests/generate_cases.py` regenerates the testbench cases from the reference model
   (`--fade` for the revision's expected outputs).
 
-The RTL is frozen at commit db0012e, with one later change in the top (2e82fbb, doc/plan.rst, RTL
-freeze). The fade-to-zero revision is a patch in eco/ that make applies to a copy.
+The RTL is frozen at commit db0012e, with two later changes in the top (2e82fbb, and dc897c7 for
+the control port at a core reset; doc/plan.rst, RTL freeze). The fade-to-zero revision is a patch in eco/ that make applies to a copy.
 
 ## Documents
 
