@@ -45,3 +45,4 @@ outline-4,4867a20,top,"final (TOP_OUTLINE=compact; ctrl_clk regions, strip regio
 outline-5,49f3856,top,ECO round 1 balance (TOP_OUTLINE=compact; ctrl_clk chain through the logic column; trial outside make; not finished),-9.3,,-17.1,0,0,,59932.9,"detailed route 0 violations; routed groups 360.8-434.8 ps at SS (ctrl_clk region in the trace channel 400.6 ps against 522.3 in outline-4); 128 routed pads against 264; ECO rounds, final and sign-off not run"
 reset-port-1,f054e87,top,bench (RTL before the control port fix; new cases),,,,,,,,resets and reset_release FAIL: ctl_awready/ctl_wready/ctl_arready high in the cycles after a core reset first seen at a control edge; the fix (core_open) passes every run
 clean-9,494c58a,all,make signoff (both revisions; control port reset fix in the top),31.5,0.0,1.6,0,0,91477,,tile searcher tile-eco SIGNOFF PASS with release 1.2 layouts byte for byte; top and top-eco SIGNOFF OPEN (mutants; record); top laid out again: GR -60.4 ps repaired to +33.1 ps at detailed route; IR 0.7457% by the command and 0.85%/0.78% by the own check; own scripts and bench-fade-gates pass; 3 h 38 min; handoff sums in runs/clean-9-handoff.sha256
+release-4,494c58a,all,sign-off --release on the build of clean-9,,,,,,,,tile searcher tile-eco SIGNOFF PASS; top SIGNOFF FAIL on mutants and record only; top-eco also on rtl under load (12 of 559 macro inputs after an optimised second read of the RTL) and on mutants and record only when run again alone
