@@ -25,7 +25,9 @@ down to zero (doc/interface.rst, Revisions).
   misses the control-mutant bar (12 of 20 against 14), which three different attempts have not
   met (below). The command ends SIGNOFF OPEN for the top and for the fade-to-zero top, which is
   the same database with the revision's tile: every check that fails stands on a pending row,
-  and a release run fails on them (release-4).
+  and a release run fails on them (release-4). In release-4 the first run of the fade-to-zero
+  top also failed the command's comparison of the netlist with the RTL, on a machine loaded with
+  other runs, and passed it when run again alone.
 - **Release 1.2.1** is commit 494c58a, which clean-9 built from a clean checkout, with release-4
   its release runs. The control port now takes no transfer after the first control edge of a core
   reset (doc/interface.rst, Resets, and run record reset-port-1). The tile, the searcher and the
